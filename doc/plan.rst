@@ -1,0 +1,481 @@
+Tranent-DPD design plan
+=======================
+
+Tranent-DPD estimates the digital predistortion coefficients of the 64
+transmit chains of a 64T64R radio unit. One instance serves every chain in
+turn. For each chain it captures the reference signal that drives the power
+amplifier and the aliased output that the shared observation receiver
+returns, finds the delay between them, aligns the reference to the
+observation with a cubic Farrow filter, forms memory-polynomial terms, and
+solves the 16-coefficient least-squares problem with a Cholesky recursion on
+the MAC lanes. The coefficients leave on a valid/ready stream to the
+actuators. A byte-wide register ring configures the block and reads
+coefficients back.
+
+The block is one flat level, ``tranent_dpd``, in ASAP7. The ports, registers
+and protocols are specified in the interface document. This document is the
+specification of the inside: clocks, data flow, arithmetic, cycle budget,
+memories, floorplan and clock structure.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Carries
+   * - ``clk_core``
+     - pin at the southwest corner
+     - 1.017253
+     - SRAMs, search, Farrow, regressor, MAC lanes, solver, register file
+   * - ``clk_smp``
+     - divide by 2 of ``clk_core``
+     - 2.034506
+     - north ports, reference packing, coefficient stream
+   * - ``clk_obs``
+     - divide by 4 of ``clk_core``
+     - 4.069011
+     - east ports, observation packing
+   * - ``clk_ring``
+     - west pin, asynchronous
+     - 10.0
+     - ring node, source side of the ring transfer
+   * - ``clk_scan``
+     - test pin
+     - 10.0
+     - every flop in mode ``shift``
+
+Both dividers are flops clocked by the ``clk_core`` root branch. A 2-bit
+phase counter ``phase`` counts 0, 1, 2, 3. The ``clk_smp`` divider flop is
+high while ``phase`` is even and the ``clk_obs`` divider flop is high while
+``phase`` is 0 or 1, so both divided clocks rise on the edge at which
+``phase`` becomes 0, and ``clk_smp`` also when it becomes 2. ``clk_obs`` is
+never divided from ``clk_smp``.
+
+Divider phase
+~~~~~~~~~~~~~
+
+The dividers never stop and are never reset. Only ``div_sync`` changes their
+phase. A second 2-bit counter, ``sync_phase``, is loaded with 0 on the edge
+after ``div_sync`` is registered high and counts freely otherwise.
+``phase`` advances on an edge only when its next value equals the next value
+of ``sync_phase``, and holds otherwise. In steady state the two are equal.
+After a pulse that disagrees with the running phase, ``phase`` holds for one
+to three cycles and then runs in step again, so a divided clock's high or
+low phase is stretched by whole ``clk_core`` cycles and never shortened.
+
+While the core reset is asserted, a ``div_sync`` pulse loads both counters
+directly. This is how the dividers get a defined phase at power-up, and the
+integration notes require such a pulse during the power-up reset. A
+shortened divided-clock phase at that moment is harmless, because every
+register on the divided clocks is held in reset.
+
+A pulse outside reset that disagrees with the running phase (``sync_phase``
+not 3 in the cycle that the pulse is registered) sets the ``PHASE_ERROR``
+status flag and aborts the half-capture in progress. ``phase_known`` is
+cleared by the core reset and set by the first ``div_sync`` pulse. Until it
+is set, the capture stays disarmed, ``coef_valid`` stays low and
+``coef_ready`` is ignored.
+
+Modes
+~~~~~
+
+In ``func`` the functional clocks run with ``test_mode`` and ``scan_en`` at
+0. In ``shift`` a clock mux at the root of each functional tree
+(``clk_core``, ``clk_smp``, ``clk_obs`` and ``clk_ring``) selects
+``clk_scan``, so the dividers are bypassed and every flop shifts on one
+clock. Clock gates take ``scan_en`` on their test enable. After a return
+from ``shift`` the state is undefined, and the chip applies a core reset
+with a ``div_sync`` pulse.
+
+Resets
+------
+
+``rst_core_n`` resets the ``clk_core``, ``clk_smp`` and ``clk_obs`` domains.
+``rst_ring_n`` resets the ``clk_ring`` domain. Both are asynchronous inputs.
+ASAP7 scan flops have no asynchronous reset, so every flop has a synchronous
+reset or none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Made from
+     - Stages
+   * - ``core_reset``
+     - ``rst_core_n``, synchronized on the ``clk_core`` root branch
+     - 2, then one pipeline flop
+   * - ``smp_reset``
+     - ``core_reset``, registered on ``clk_smp``
+     - 1
+   * - ``obs_reset``
+     - ``core_reset``, registered on ``clk_obs``
+     - 1
+   * - ``ring_reset``
+     - ``rst_ring_n``, synchronized on ``clk_ring``
+     - 2
+   * - ``core_reset_ring``
+     - ``core_reset``, synchronized on ``clk_ring``
+     - 2
+   * - ``ring_reset_core``
+     - ``ring_reset``, synchronized on ``clk_core``
+     - 2
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The minimum low time of ``rst_core_n`` is 40 ns. The core synchronizer needs
+at most 3 ``clk_core`` cycles to assert ``core_reset``. The ring node must
+see ``core_reset_ring`` for at least one ``clk_ring`` edge to withdraw its
+request: the worst case is one ring period of uncertainty plus two
+synchronizer stages, 30 ns, and 40 ns leaves a margin of one ring period.
+The divided domains need one of their own edges with ``core_reset`` high,
+at most 4 ``clk_core`` cycles. The longest pipeline to clear in the core
+domain is the solver and lanes, which are cleared by the reset in one cycle
+because every control flop has a synchronous reset.
+
+The minimum low time of ``rst_ring_n`` is also 40 ns: two ring synchronizer
+stages and one ring period of uncertainty, plus two ``clk_core`` cycles for
+the register file to see ``ring_reset_core``.
+
+Data flow
+---------
+
+A chain's capture has two halves. Each half holds 512 reference samples
+(full rate, 491.52 MS/s) and 256 observation samples (245.76 MS/s). The
+observation sample registered at a ``clk_obs`` edge is taken at the same
+instant as the reference sample registered at the same edge, so observation
+sample ``m`` of a half lies at reference time ``2m``. With a path delay of
+``D`` full-rate samples it matches reference ``x(2m - D)``. The receiver may
+sample the second half at an offset phase, so each half gets its own delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Unit
+     - What it does
+   * - Capture
+     - ``dpd_ref_capture``, ``dpd_obs_capture``, ``dpd_capture_ctrl``
+     - packs two samples per word and writes them into the bank's SRAMs
+   * - Delay search
+     - ``dpd_delay_search`` on the MAC lanes
+     - correlates over lags -1 to 16, picks the peak in 0 to 15 and
+       computes the parabolic fraction
+   * - Alignment and terms
+     - ``dpd_farrow``, ``dpd_regressor``
+     - delays the stored reference by the fraction and writes the four
+       order terms of every sample into the basis memory
+   * - Normal equations
+     - ``dpd_mac_lane`` x ``LANES``
+     - 153 entries over the 488 rows of both halves
+   * - Solution
+     - ``dpd_solver``, ``dpd_rsqrt``, lanes
+     - normalization, Cholesky factor with forward substitution, back
+       substitution, coefficient scaling
+   * - Output
+     - ``dpd_coef_out``
+     - 16-entry buffer and the valid/ready stream
+
+The Farrow filter is applied to the stored full-rate reference, not to the
+observation. The observation is aliased, so a fractional delay applied to
+it would give its aliased content the wrong phase. The reference is not
+aliased, and the observation is used as it was captured.
+
+Arithmetic
+----------
+
+Every step is integer arithmetic, defined here to the bit. The reference
+model implements exactly these operations, and the RTL must give the same
+results. ``>>`` is an arithmetic shift right (floor). ``sat(v, w)`` clamps
+``v`` to the signed ``w``-bit range. Complex values are pairs of integers
+(I, Q). ``conj(a) * b`` is ``(a.I*b.I + a.Q*b.Q, a.I*b.Q - a.Q*b.I)``.
+
+Samples
+~~~~~~~
+
+A sample is a 16-bit signed I and Q (Q15), packed on the ports as
+``{I, Q}`` with I in bits 31:16. The reference is ``x[n]``, n = 0 to 511,
+and the observation ``y[m]``, m = 0 to 255, each within one half. A sample
+index outside 0 to 511 reads as 0.
+
+Delay search
+~~~~~~~~~~~~
+
+For each half and each lag ``L`` from -1 to 16::
+
+   C(L) = sum over m = 8 to 135 of  y[m] * conj(x[2m - L])     (40-bit I and Q)
+
+   c(L) = (C(L).I >> 16, C(L).Q >> 16)
+   P(L) = c.I*c.I + c.Q*c.Q                                     (unsigned, 48 bits)
+
+The sums never overflow: 128 products of at most 2^31 stay below 2^38. ``L0``
+is the lag of the largest ``P`` over -1 to 16, the smallest lag on a tie. The
+half fails (``SEARCH_FAIL``) when ``L0`` is -1 or 16, or when
+``den = 2*P(L0) - P(L0-1) - P(L0+1)`` is 0. Otherwise::
+
+   num = P(L0+1) - P(L0-1)
+   q   = floor(|num| * 2^15 / den)         (0 to 32768, restoring division)
+   if num >= 0 or q == 0:  lag = L0,     mu = q
+   else:                   lag = L0 - 1, mu = 65536 - q
+
+The delay of the half is ``lag + mu / 65536`` full-rate samples, with ``lag``
+from -1 to 15 and ``mu`` from 0 to 65535.
+
+Farrow filter
+~~~~~~~~~~~~~
+
+For every reference sample ``n`` of the half (0 to 511), separately for I and
+Q, with ``a = x[n+1]``, ``b = x[n]``, ``c = x[n-1]``, ``d = x[n-2]``::
+
+   k3 = -a + 3b - 3c + d
+   k2 = 3a - 6b + 3c
+   k1 = -2a - 3b + 6c - d
+   k0 = 6b
+   t  = k3
+   t  = k2 + ((t * mu) >> 16)
+   t  = k1 + ((t * mu) >> 16)
+   t  = k0 + ((t * mu) >> 16)
+   xd[n] = (t * 5461 + 32768) >> 16
+
+This is cubic Lagrange interpolation of ``x(n - mu)`` in Farrow form, with
+the factor 6 folded into the last constant (5461 / 65536 is about 1/12), so
+``xd`` is half the interpolated sample. The filter gains at most 1.25, so
+``|xd|`` is at most 20480 in each part and its magnitude at most 0.884 of
+full scale.
+
+Regressor terms
+~~~~~~~~~~~~~~~
+
+For every ``n``, with ``u = xd[n].I`` and ``v = xd[n].Q``::
+
+   e  = (u*u + v*v) >> 15
+   t1 = xd[n]
+   t3 = ((t1.I * e) >> 15, (t1.Q * e) >> 15)
+   t5 = ((t3.I * e) >> 15, (t3.Q * e) >> 15)
+   t7 = ((t5.I * e) >> 15, (t5.Q * e) >> 15)
+
+The basis word of sample ``n`` of half ``h`` is 128 bits, ``{t7, t5, t3,
+t1}`` with ``t1`` in bits 31:0, each term packed as ``{I, Q}``. It is stored
+in basis macro ``n mod 4`` at address ``128h + (n >> 2)``.
+
+Because ``xd`` is half the reference, the term of order ``k`` is
+``2^-k`` times the term of the full-scale reference.
+
+Normal equations
+~~~~~~~~~~~~~~~~
+
+The rows are the observation samples m = 10 to 253 of each half, 244 a half
+and 488 in all. Row ``m`` of half ``h`` uses ``n = 2m - lag_h`` and the 16
+terms::
+
+   phi[4q + j] = t(2q+1)[n - j]          q = 0 to 3 (order 1, 3, 5, 7), j = 0 to 3
+
+and the halved observation ``yh = (y[m].I >> 1, y[m].Q >> 1)``. Rows 10 to
+253 keep every Farrow input of every tap at every lag inside the half: at
+lag 15 row 10 reads ``x[0]``, and at lag -1 row 253 reads ``x[508]``.
+
+The block accumulates 153 entries over the rows. With ``v[0]`` to ``v[15]``
+the terms ``phi`` and ``v[16] = yh``, entry ``(k, j)`` of the lower triangle
+is::
+
+   E[k][j] = sum over rows of conj(v[k]) * v[j]       0 <= j <= k <= 16
+
+in a 40-bit signed accumulator per part that saturates. Rows 0 to 15 form
+the Gram matrix of the terms, row 16 holds the cross entries, and
+``E[16][16]`` is the observation energy. An add whose exact result lies
+outside the 40-bit range saturates the accumulator, sets ``SATURATION`` and
+withholds the chain's update. With terms of magnitude at most 0.884 and 488
+rows, the Gram entries stay below 2^38.6. The observation is halved so that
+the cross entries and the energy of a full-scale, clipped capture stay below
+2^39.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+``dpd_rsqrt`` takes an unsigned 32-bit ``X`` with ``2^30 <= X < 2^32`` and
+returns ``R`` with ``R`` about ``2^46 / sqrt(X)``, between 2^30 and 2^31::
+
+   i  = X >> 24                              (64 to 255)
+   R0 = seed[i] = round(2^46 / sqrt((i + 0.5) * 2^24))
+   for two iterations:
+       s  = (R * R) >> 30
+       p  = (X * s) >> 32
+       t  = 3 * 2^30 - p
+       R  = (R * t) >> 31
+
+The seed table is generated and committed with its generator. The relative
+error is below 2^-27 over the whole input range.
+
+A positive value ``V`` of up to 40 bits is normalized before the root. With
+``z`` the index of its leading one, ``sh = z - 30`` if ``z - 30`` is even,
+else ``z - 31``. Then ``X = V >> sh`` (a left shift when ``sh`` is negative)
+and ``hx = sh / 2``, so that ``1 / sqrt(V) = R * 2^(-46 - hx)``. ``V = 0``
+fails.
+
+Normalization
+~~~~~~~~~~~~~
+
+Each diagonal ``E[k][k]`` (k = 0 to 16) is normalized and rooted, giving
+``R_k`` and ``h_k``. A diagonal of 0 sets ``PIVOT_FAIL`` and withholds the
+update. The scaled matrix has a unit diagonal::
+
+   w        = sat((E[k][j] * R_k) >> (31 + h_k + h_j), 34)      j < k, each part
+   A[k][j]  = sat((w * R_j) >> 31, 31)
+   A[k][k]  = 2^30 + LOADING                                   k < 16
+
+``A`` is Q30. By the Cauchy-Schwarz inequality every ``|A[k][j]|`` is at most
+1, and so is the share of the observation's energy that the terms explain.
+Every stored value except the diagonal is saturated to 31 bits, so that it
+splits into two 16-bit halves on the lanes.
+
+Cholesky factor
+~~~~~~~~~~~~~~~
+
+The recursion factors the augmented matrix ``A`` of 17 rows, column by
+column, for ``j`` from 0 to 15::
+
+   pivot_j = A[j][j] - sum over i < j of |L[j][i]|^2
+   root:     R_j', h_j' from pivot_j                         (pivot_j <= 0 fails)
+   for every row k from j + 1 to 16:
+       s       = A[k][j] - sum over i < j of conj(L[j][i]) * L[k][i]
+       L[k][j] = sat((s * R_j') >> (31 + h_j'), 31)
+
+Every sum is formed on the lanes in split precision (below) in units of
+2^30. ``L`` is Q30 and bounded by 1, because ``A`` has a unit diagonal. A
+pivot that is not positive sets ``PIVOT_FAIL`` and withholds the update.
+Row 16 of ``L`` is ``conj(z)``, where ``L z = b`` is the forward
+substitution, and::
+
+   residual = 2^30 - sum over i < 16 of |L[16][i]|^2
+
+is the share of the observation's energy that the terms leave unexplained,
+reported in ``RESIDUAL``. It is not checked for sign.
+
+Back substitution
+~~~~~~~~~~~~~~~~~
+
+For ``k`` from 15 down to 0, with ``z[k] = conj(L[16][k])`` and ``c`` in
+Q20::
+
+   s    = (z[k] >> 10) - sum over i > k of conj(L[i][k]) * c[i]
+   c[k] = sat((s * R_k') >> (31 + h_k'), 31)
+
+The sum is formed on the lanes in split precision, in units of 2^20. ``c``
+solves ``A c = b`` with a range of +/-1024.
+
+Coefficient scaling
+~~~~~~~~~~~~~~~~~~~
+
+The coefficient of term ``i`` (order ``k = 2q + 1``) on full-scale samples is
+``c[i] * s_i * sigma * 2^(1 - k)``, where ``s_i = 1 / sqrt(E[i][i])`` and
+``sigma = sqrt(E[16][16])``. With ``X_16`` the normalized ``E[16][16]``::
+
+   sigma_m = (X_16 * R_16) >> 32                  (sigma = sigma_m * 2^(h_16 - 14))
+   u       = (c[i] * R_i) >> 31
+   d       = 36 + h_i - h_16 + k
+   v       = (u * sigma_m + 2^(d - 1)) >> d
+   coef[i] = sat(v, 16)                           for I and Q
+
+``coef`` is Q12: 4096 is a coefficient of 1.0, and the range is -8 to +8. A
+saturated coefficient is streamed at the limit and sets ``COEF_CLIPPED``.
+Coefficient ``i = 4q + j`` belongs to order ``2q + 1`` and tap ``j``.
+
+Split precision
+~~~~~~~~~~~~~~~
+
+A lane multiplies 16-bit signed complex operands and always conjugates its
+first operand. A 31-bit value ``a`` is split into ``aH = a >> 15`` (signed,
+16 bits) and ``aL = a & 0x7FFF`` (0 to 32767). A product of two such values
+takes three MACs::
+
+   acc += conj(aH) * bH
+   acc += (conj(aH) * bL) >> 15
+   acc += (conj(aL) * bH) >> 15
+
+where a shifted product is shifted part by part after the complex multiply,
+and the low-by-low product is dropped. The accumulator then holds the
+product in units of 2^30 of ``a`` times ``b``. Because every MAC is an exact
+integer operation, the order of the MACs does not change the sum.
+
+Lane roles
+~~~~~~~~~~
+
+Each lane owns whole rows of the augmented matrix and keeps them in its own
+factor bank, one word per entry, first as ``A`` and then as ``L``. Row ``k``
+has ``k + 1`` entries. The rows are shared so that the lanes hold equal
+counts, which makes the normal equations take 51 passes at three lanes and
+39 at four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Lane 0
+     - Lane 1
+     - Lane 2
+     - Lane 3
+   * - 3
+     - 16, 13, 10, 7, 0 (51)
+     - 15, 12, 9, 6, 4 (51)
+     - 14, 11, 8, 5, 3, 2, 1 (51)
+     -
+   * - 4
+     - 16, 15, 5 (39)
+     - 14, 13, 8 (38)
+     - 12, 11, 10, 1 (38)
+     - 9, 7, 6, 4, 3, 2, 0 (38)
+
+Each lane computes its diagonal entries first. An off-diagonal entry is
+scheduled only in a pass after those of both its diagonals, so that their
+roots are ready when it is normalized at the end of its pass. The schedule
+table is generated by the reference model and committed with its generator.
+Row ``j`` of ``L`` is copied into the broadcast register as it is written,
+so that each MAC reads one factor-bank word a cycle.
+
+The row turnaround is the time from the last accumulate of ``pivot_j`` to
+the write-back of ``L[j+1][j]``, through the normalization, the root and the
+scale. It is at most 16 cycles.
+
+Cycle budget per chain at three lanes
+-------------------------------------
+
+The target is 33,000 ``clk_core`` cycles for the capture, search and update
+of one chain, counted from its first captured reference sample to its last
+coefficient accepted, and 2.2 ms for a 64-chain sweep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Work
+     - Cycles
+   * - Capture
+     - 1,024 reference samples at 2 cycles each
+     - 2,048
+   * - Delay search
+     - 2 halves x 6 passes x (128 rows + 8 fill), peak and fraction
+     - 1,750
+   * - Farrow and terms
+     - 2 halves x (512 samples + 10 fill)
+     - 1,044
+   * - Normal equations
+     - 51 passes x (488 rows + 8 fill)
+     - 25,296
+   * - Solution
+     - roots, normalization, 16 columns, back substitution, scaling
+     - 1,500
+   * - Output
+     - 16 words on ``clk_smp``
+     - 40
+   * - Chain latency
+     -
+     - about 31,700
+
+The next chain is captured into the other bank while the current one is
+processed, so the chain period is the latency less the capture, about
+29,650 cycles. A sweep then takes about 31,700 + 63 x 29,650 cycles, or
+1.93 ms.
