@@ -479,3 +479,99 @@ The next chain is captured into the other bank while the current one is
 processed, so the chain period is the latency less the capture, about
 29,650 cycles. A sweep then takes about 31,700 + 63 x 29,650 cycles, or
 1.93 ms.
+
+Units
+-----
+
+Every unit is one module in one file under ``rtl/``. The top,
+``tranent_dpd``, holds wiring only. Shared constants live in ``dpd_pkg``
+(``LANES`` = 3, ``MAC_LATENCY``). Each signal below is registered at its
+source unless it says otherwise. SRAM read data is registered by its
+reader in the cycle after the address edge, with no logic in front.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Talks to
+     - Signals
+   * - ``dpd_clocking``
+     - all
+     - every unit
+     - root muxes, dividers, ``phase[1:0]``, ``phase_known``,
+       ``phase_error`` (pulse), the reset synchronizers and the six resets
+   * - ``dpd_ref_capture``
+     - ``clk_smp``
+     - ``dpd_capture_ctrl``
+     - port registers; ``ref_word[63:0]`` = {sample of this edge, sample of
+       the previous edge}, ``ref_ok[1:0]`` (valid and chain match of each);
+       ``target_chain`` from the core
+   * - ``dpd_obs_capture``
+     - ``clk_obs``
+     - ``dpd_capture_ctrl``
+     - port registers; ``obs_word[63:0]`` and ``obs_ok[1:0]`` alike
+   * - ``dpd_capture_ctrl``
+     - ``clk_core``
+     - sequencer, search, regressor
+     - ``arm``, ``arm_chain``, ``arm_bank`` in, ``capture_done``,
+       ``capture_abort`` out; owns the six capture SRAMs' ports and serves
+       reads of the processing bank: ``ref_rd_en``, ``ref_rd_half``,
+       ``ref_rd_addr[7:0]`` and ``obs_rd_en``, ``obs_rd_addr[7:0]`` from the
+       search and from the regressor (never together), with
+       ``ref_rd_data[63:0]`` and ``obs_rd_data[63:0]`` straight from the
+       macros
+   * - ``dpd_sequencer``
+     - ``clk_core``
+     - every core unit
+     - chain choice from the mask, bank swap, step starts and dones,
+       status flags to the register file
+   * - ``dpd_delay_search``
+     - ``clk_core``
+     - capture reads, lanes through the solver
+     - ``search_start``, ``search_done``, ``search_fail``, ``lag_h[5:0]``
+       and ``mu_h[15:0]`` per half; drives the lanes while
+       ``search_active``: ``search_op_valid``, ``search_op_clear``,
+       ``search_op_a`` (one sample per lane, conjugated by the lane),
+       ``search_op_b`` (the common observation sample); reads the lane
+       accumulators
+   * - ``dpd_farrow``
+     - ``clk_core``
+     - ``dpd_regressor``
+     - one ``xd`` a cycle from four reference samples and ``mu``
+   * - ``dpd_regressor``
+     - ``clk_core``
+     - capture reads, basis SRAMs, solver
+     - ``terms_start``, ``terms_done``; writes the basis words; streams rows
+       on ``pass_start``: ``row_valid``, ``row_last``,
+       ``row_terms[511:0]`` (term ``i`` in bits ``32i+31:32i``),
+       ``row_obs[31:0]`` (raw ``y[m]``), 488 rows without gaps
+   * - ``dpd_mac_lane``
+     - ``clk_core``
+     - solver
+     - one complex MAC with its 40-bit accumulator and its factor bank
+       ``u_factor_ram``
+   * - ``dpd_rsqrt``
+     - ``clk_core``
+     - solver
+     - normalization and root of one value at a time
+   * - ``dpd_solver``
+     - ``clk_core``
+     - sequencer, regressor, lanes, coefficient output
+     - ``solve_start`` with ``loading``, ``solve_done``, status, residual;
+       lends the lanes to the search; writes ``coef_wr_en``,
+       ``coef_wr_index``, ``coef_wr_data`` when ``coef_buf_free``
+   * - ``dpd_coef_out``
+     - ``clk_core`` to ``clk_smp``
+     - solver, register file, north port
+     - 16-entry buffer and chain, the stream, ``chain_accepted`` pulse,
+       snapshot source
+   * - ``dpd_ring_node``
+     - ``clk_ring``
+     - ring ports, register file
+     - forwarding, frame decode, two held words, request and data out,
+       acknowledge and read data in
+   * - ``dpd_regfile``
+     - ``clk_core``
+     - ring node, sequencer, coefficient output
+     - receiving side of the transfer, registers, status, snapshot
