@@ -480,6 +480,107 @@ processed, so the chain period is the latency less the capture, about
 29,650 cycles. A sweep then takes about 31,700 + 63 x 29,650 cycles, or
 1.93 ms.
 
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Use
+   * - ``u_ref_ram_0`` to ``_3``
+     - ``fakeram_256x64``
+     - reference, bank ``b`` in macros ``2b`` (half 0) and ``2b+1`` (half 1)
+   * - ``u_obs_ram_0``, ``_1``
+     - ``fakeram_256x64``
+     - observation, one macro per bank, half ``h`` at addresses ``128h`` on
+   * - ``u_basis_ram_0`` to ``_3``
+     - ``fakeram_256x128``
+     - basis words, sample ``n`` in macro ``n mod 4``
+   * - ``u_factor_ram`` in each lane
+     - ``fakeregfile_64x64``
+     - the lane's rows of the augmented matrix, then of ``L``
+
+All 13 macros are clocked by ``clk_core``. The capture word registers on
+``clk_smp`` and ``clk_obs`` hold each word for at least two ``clk_core``
+cycles, and the write enable and address, which are ``clk_core`` registers,
+rise in the cycle after the word is launched, so the macro captures the word
+at the second ``clk_core`` edge. Those paths carry a two-cycle multicycle,
+checked by assertions in ``dpd_capture_ctrl``. The kit's views of the macros
+are typical only. The kit's cells are about 1.38 times slower at SS than at
+TT, so the macro arcs are derated by that ratio at SS (a clock-to-output of
+218 ps becomes about 300 ps), and every figure that rests on the macros is
+an estimate.
+
+Floorplan
+---------
+
+The outline is 1.6:1 with the long side east-west, sized so that standard
+cells and macros take 52% of the core at the start. With the synthesized
+cell area ``A_cells`` and the macro area of 10,530 um2, the core is
+``sqrt((A_cells + 10,530) / 0.52 x 1.6)`` wide. The outline is fixed from
+the measured area at RTL freeze.
+
+The SRAMs form a row along the north edge in data-flow order, reference
+macros in the west and basis macros east of them, under the north pins of
+the same interface. The two observation macros stand on the east edge under
+the east pins. The lanes with their factor banks fill the east half below
+the basis macros, and the regressor, search and Farrow sit in the band just
+south of the SRAM row. The ring node, register file, reset logic and
+sequencer sit in the west. The macros' pins are all on one edge (M4), with
+the clock and address pins at one end. Each macro is flipped to face its
+pins into a channel of at least 10 um, and the north-row macros are also
+mirrored so that their clock and address pins sit at their south end. The
+macros need 50 ps of hold, and the channels hold the hold buffers.
+
+Pins follow the interfaces: ``ref_*`` and ``coef_*`` on the north edge,
+``obs_*`` on the east edge, ``div_sync``, ``ring_*``, ``clk_ring`` and the
+resets on the west edge, ``clk_core`` at the southwest corner, and the scan
+pins on the west part of the south edge. The supply grid stops at M7, whose
+straps are the block's supply pins. Routing uses M1 to M7.
+
+Clock structure
+---------------
+
+The clock generator sits beyond the southwest corner and most sinks are in
+the north and east. A buffered ``clk_core`` trunk runs on upper metal with a
+non-default rule from the corner pin to a clock origin at the centre of the
+``clk_core`` sinks. The dividers and the scan muxes sit at the origin. The
+``clk_core`` branch has no matched delay, because the trunk, the scan mux,
+the clock gates and two fanout levels already take most of the 350 ps. The
+divided trees have far fewer sinks and one or two fewer levels, and they are
+built so that the divider delay plus their tree lands within 80 ps of
+``clk_core`` at every cross-ratio endpoint. The ``div_sync`` register and the
+divider control are clocked from the root branch, beside the dividers, so
+that they do not launch from a late leaf. SRAM clock pins join the register
+trees. ``clk_ring`` has a small tree in the west with its own scan mux.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target at SS
+     - Value
+   * - Insertion delay, pin to ``clk_core`` sinks
+     - at most 350 ps
+   * - Insertion delay, pin to ``clk_smp`` and ``clk_obs`` sinks
+     - at most 420 ps
+   * - Skew within each domain
+     - at most 80 ps
+   * - Skew between ``clk_core`` and a divided clock at a cross-ratio endpoint
+     - at most 80 ps
+
+Scan
+----
+
+Eight chains of about 8,000 flops in all, each within one clock tree or
+crossing trees through a lockup latch. The flops are swapped to ``SDFH``
+cells and stitched by location with the project's own database script,
+because the stock scan commands fail on ASAP7. ``SDFH`` has only an
+inverted output, so the chains invert. No chain ends on a synchronizer's
+first stage.
+
+
 Units
 -----
 
