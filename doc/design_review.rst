@@ -1,0 +1,213 @@
+Tranent-DPD design review
+=========================
+
+The plan was reviewed against the requirements before design work started,
+in three independent passes (ordinary operation, limits and mode changes,
+budgets), and a second time by reading the plan and the requirements alone.
+Every finding below was shown by a concrete case. The table gives the fix
+that the design carries and the test or run that covers it. Bench runs are
+named by their plusargs (``test=lags``), model tests by their pytest names
+in ``tests/test_model.py``, and flow runs by their record in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - At lag 15 the last rows of a half read reference samples of the
+       other half, and at lag 0 the first rows wrap to the end of the
+       capture. Fourteen wrong rows of 512 raised the model error from
+       -59 dB to -26 dB.
+     - serious
+     - Only rows whose taps and Farrow inputs lie inside their half are
+       accumulated. With the sign of SR-1 these are rows 10 to 253.
+     - ``test=lags`` (lags 0, 1, 14 and 15 in both halves)
+   * - DR-2
+     - Gram matrices of real signals have condition numbers of 6e5 to 1.3e7.
+       Rounded to 16-bit operands they became indefinite in every case.
+     - serious
+     - The matrix is normalized to a unit diagonal and the recursion carries
+       31-bit values split over the 16-bit lanes (three MACs a product).
+     - ``test=cond``, ``test_model.py`` condition-number test, ``test=workload``
+   * - DR-3
+     - With one held word, the second of two back-to-back ring frames was
+       always refused, and streamed writes landed out of order.
+     - serious
+     - The node holds two command words, copies the previous read's data at
+       the command byte, and the controller resends a busy command and
+       every later one.
+     - ``test=ring`` (back-to-back frames, both held words full)
+   * - DR-4
+     - Reading 16 coefficients takes 17 frames, and the coefficients change
+       every chain, so about one readback in twenty mixed two chains.
+     - serious
+     - Reads are served from a snapshot loaded in one cycle by a register
+       write, and a load during a set's write waits for the set.
+     - ``test=ring`` (snapshot read while the next set is written)
+   * - DR-5
+     - A core reset or a return from ``shift`` left the dividers at a phase
+       set by the reset edge, one ``clk_core`` cycle off the chip's in half
+       the cases.
+     - serious
+     - The dividers are never reset and only ``div_sync`` changes their
+       phase. Captures and the stream wait for ``div_sync`` after a reset.
+       A disagreeing pulse stretches the divided clocks, aborts a capture
+       and sets ``PHASE_ERROR``.
+     - ``test=reset_core``, ``test=rephase``
+   * - DR-6
+     - A core reset of about 15 cycles cleared the register file's
+       acknowledge before the ring node sampled it, and the held word was
+       written again after the reset.
+     - serious
+     - The acknowledge is a level held until the request falls, each reset
+       is synchronized into the other domain, the node discards its held
+       words and answers busy during a core reset, and both resets last at
+       least 40 ns.
+     - ``test=reset_min`` (a minimum-length core reset in each ring cycle of
+       a transfer)
+   * - DR-7
+     - A clipped capture overflowed the 40-bit accumulators and the Farrow
+       output.
+     - serious
+     - The Farrow output is half the reference, the observation is halved,
+       the 488-row window keeps sums below 2^39, and the accumulators
+       saturate with a flag that withholds the update.
+     - ``test=clipped``
+   * - DR-8
+     - A peak at lag 0 or 15 had no neighbour for the fraction, and a silent
+       chain sent zero to the root.
+     - serious
+     - Lags -1 to 16 are correlated. A peak at -1 or 16, a denominator of 0
+       and a zero diagonal withhold the update with a flag.
+     - ``test=silent`` (silent chain and edge case)
+   * - DR-9
+     - Two lanes hold only 128 of the 153 entries and take about 38,000
+       cycles.
+     - serious
+     - The design supports 3 and 4 lanes.
+     - synthesis at 3 and 4 lanes, counts in ``runs/``
+   * - DR-10
+     - A matched delay on the ``clk_core`` branch put the insertion delay to
+       the north SRAMs at 366 to 426 ps, over the 350 ps limit.
+     - serious
+     - No matched delay on the core branch. The divided trees absorb the
+       divider delay, the north macros face their clock pins south, and the
+       divider control is clocked from the root branch.
+     - insertion and skew script after clock tree synthesis (not run yet)
+   * - DR-11
+     - Counting a cycle per named stage, the row turnaround reached 16 to 21
+       cycles.
+     - serious
+     - The pivot is forwarded to the root beside the lanes, the root takes
+       at most 8 cycles, and the scale path is a wide multiplier.
+     - turnaround assertion in ``dpd_solver``, every bench run
+   * - DR-12
+     - The cycle budget was held to the period and not to the chain
+       latency, which was then 33,055 cycles.
+     - serious
+     - The figure is the chain latency, recounted in the plan with the
+       alignment step of SR-2.
+     - ``FIGURE chain_cycles`` and ``FIGURE period_cycles`` of
+       ``test=workload``
+   * - DR-13
+     - The SRAMs' typical-only clock-to-output of 218 ps is about 300 ps at
+       SS, more than a 10% derate gives.
+     - minor
+     - The macro arcs are derated by the kit's SS-to-TT ratio at SS, and
+       figures that rest on them are marked as estimates.
+     - the SDC's macro derate and the SS timing runs
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - Observation sample ``m`` matches reference ``2m - D``. The plan's rows
+       2 to 247 fit a half only for ``2m + lag``, so at lag 15 row 2 needed
+       sample -14, and a search built for the stated rows saw a real delay
+       as a negative lag.
+     - serious
+     - The reference index is ``2m - lag``. Rows 10 to 253 of each half are
+       accumulated (488 rows) and the search uses rows 8 to 135.
+     - ``test=lags``, ``test_model.py`` search test
+   * - SR-2
+     - A fractional delay applied to the aliased observation turns aliased
+       content by the wrong angle (90 degrees for a component at +150 MHz
+       and half a sample), which biases the coefficients.
+     - serious
+     - After the search, the stored full-rate reference is passed through
+       the Farrow filter and the regressor. The observation is used as
+       captured. This adds about 1,044 cycles to a chain.
+     - ``test=workload`` (wideband signal against the model), model
+       comparison with floating point
+   * - SR-3
+     - The regressor's 1/sqrt(2) input scale was not undone, so an order-k
+       coefficient was too large by 2^(k/2), and ``coef_data`` had no
+       format.
+     - serious
+     - The reference is halved instead, so the correction is an exact shift
+       of ``2^(1-k)`` in the coefficient scaling. ``coef_data`` is Q12 from
+       -8 to +8 and saturates with ``COEF_CLIPPED``.
+     - ``test=workload``, ``test_model.py`` unit-gain test
+   * - SR-4
+     - A row scale with one 16-bit multiply is too coarse: an error of 2^-16
+       in the scale turns a pivot of 2^-19 negative or makes it 17 times too
+       large.
+     - serious
+     - The root reaches a relative error below 2^-27, and normalization and
+       every scale use a wide multiplier beside the lanes on 31-bit values.
+     - ``test_model.py`` root accuracy test, ``test=cond``
+   * - SR-5
+     - A core reset restarted the dividers at an odd phase while the
+       actuators still sampled ``coef_valid``, leaving them 1.017 ns of setup
+       where they need 1.02 ns.
+     - serious
+     - The dividers keep running through a core reset and only ``div_sync``
+       changes their phase. A pulse during the power-up reset sets it.
+     - ``test=reset_core``
+
+Changes to the plan
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Change and reason
+     - Severity
+     - Check
+     - Covered by
+   * - CH-1
+     - The recursion forms the Cholesky factor of the normalized, augmented
+       matrix with its reciprocal diagonal and applies the inverse factor by
+       forward and back substitution, instead of storing the inverse
+       factor. With a unit diagonal every entry of the factor is bounded by
+       1, so it fits Q30, while the inverse factor grows as the reciprocal
+       root of the smallest pivot (about 2^10 here).
+     - design
+     - cycle budget of the solution and accuracy against floating point
+     - ``test=workload``, ``test=cond``, ``test_model.py``
+   * - CH-2
+     - The search fraction is divided by a small sequential divider in the
+       search unit, not through the root, so that the fraction is exact and
+       the root stays free for the solver.
+     - design
+     - search cycle count
+     - ``test=lags``
