@@ -4,7 +4,7 @@ package dpd_pkg;
 
   // Lane count and MAC pipeline depth
   localparam int LANES = 3;
-  localparam int MAC_LATENCY = 3;
+  localparam int MAC_LATENCY = 4;
 
   // Capture sizes
   localparam int HALF_REF_SAMPLES = 512;

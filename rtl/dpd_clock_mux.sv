@@ -1,0 +1,27 @@
+// Static clock select
+
+module dpd_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  logic select_n;
+
+  // Invert the select for the clk0 leg
+  INVx2_ASAP7_75t_R u_select_inv (
+    .A(select),
+    .Y(select_n)
+  );
+
+  // Keep the output on one named AO22 pin, so that the generated clock has a fixed source
+  AO22x2_ASAP7_75t_R u_cell (
+    .A1(clk0),
+    .A2(select_n),
+    .B1(clk1),
+    .B2(select),
+    .Y (clk_out)
+  );
+
+endmodule
