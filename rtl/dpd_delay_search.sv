@@ -136,7 +136,7 @@ module dpd_delay_search #(
   logic [1:0] slot_first;
   logic [1:0] slot_last;
   logic [1:0] slot_even;
-  logic [1:0] slot_odd_hi;
+  logic [1:0] slot_odd_newest;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -152,7 +152,7 @@ module dpd_delay_search #(
     slot_first  <= {slot_first[0], issue_slot == 8'(EXTRA)};
     slot_last   <= {slot_last[0], issue_slot == 8'(SLOTS - 1)};
     slot_even   <= {slot_even[0], issue_slot[0] == 1'(EXTRA)};
-    slot_odd_hi <= {slot_odd_hi[0], !issue_lag_base[0]};
+    slot_odd_newest <= {slot_odd_newest[0], !issue_lag_base[0]};
   end
 
   // Gate the datapath outside a search
@@ -178,7 +178,8 @@ module dpd_delay_search #(
     obs_word <= obs_rd_data;
   end
 
-  // Sliding window, newest word first; a word before the half reads as zero
+  // Slide the window with the newest word on top. A word before the half
+  // reads as zero.
   logic [63:0]                 newest;
   logic [64*EXTRA-1:0]         window;
   logic [64*(EXTRA+1)-1:0]     samples;
@@ -197,7 +198,7 @@ module dpd_delay_search #(
   always_ff @(posedge gated_clk) begin
     if (slot_valid[1] && slot_row[1]) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (slot_odd_hi[1]) begin
+        if (slot_odd_newest[1]) begin
           search_op_a[32*lane +: 32] <= samples[32*(2*EXTRA+1-lane) +: 32];
         end else begin
           search_op_a[32*lane +: 32] <= samples[32*(2*EXTRA-lane) +: 32];

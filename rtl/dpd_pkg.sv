@@ -6,10 +6,6 @@ package dpd_pkg;
   localparam int LANES = 3;
   localparam int MAC_LATENCY = 4;
 
-  // Capture sizes
-  localparam int HALF_REF_SAMPLES = 512;
-  localparam int HALF_OBS_SAMPLES = 256;
-
   // Normal-equation rows of each half
   localparam int ROW_FIRST = 10;
   localparam int ROW_LAST = 253;
@@ -17,7 +13,6 @@ package dpd_pkg;
   // Delay search rows and lags
   localparam int SEARCH_ROW_FIRST = 8;
   localparam int SEARCH_ROWS = 128;
-  localparam int LAG_FIRST = -1;
   localparam int LAG_COUNT = 18;
 
 endpackage

@@ -3,6 +3,7 @@
 module dpd_sequencer (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        enable,
   input  logic [63:0] chain_mask,
@@ -76,7 +77,17 @@ module dpd_sequencer (
   assign candidates_above = chain_mask & above_last;
   assign choose_start = enable && phase_known && bank_free && !choose_encode && chain_mask != 64'd0;
 
-  always_ff @(posedge clk) begin
+  // Gate the choice registers between choices
+  logic choice_clk;
+
+  dpd_clock_gate u_choice_gate (
+    .clk        (clk),
+    .enable     (reset || choose_start || choose_encode),
+    .test_enable(scan_en),
+    .gated_clk  (choice_clk)
+  );
+
+  always_ff @(posedge choice_clk) begin
     if (choose_start) begin
       candidates <= (candidates_above != 64'd0) ? candidates_above : chain_mask;
     end
@@ -96,13 +107,17 @@ module dpd_sequencer (
   always_ff @(posedge clk) begin
     if (reset) begin
       choose_encode <= 1'b0;
-      above_last <= 64'd0;
     end else begin
       choose_encode <= choose_start;
-      if (choose_encode && enable) begin
-        for (int chain = 0; chain < 64; chain++) begin
-          above_last[chain] <= 6'(chain) > lowest;
-        end
+    end
+  end
+
+  always_ff @(posedge choice_clk) begin
+    if (reset) begin
+      above_last <= 64'd0;
+    end else if (choose_encode && enable) begin
+      for (int chain = 0; chain < 64; chain++) begin
+        above_last[chain] <= 6'(chain) > lowest;
       end
     end
   end
@@ -202,26 +217,42 @@ module dpd_sequencer (
   always_ff @(posedge clk) begin
     if (reset) begin
       active <= 1'b0;
-      last_chain <= 6'd0;
       result_valid <= 1'b0;
+    end else begin
+      active <= arm || ready_wait || proc_state != PROC_IDLE;
+      result_valid <= proc_finish;
+    end
+  end
+
+  // Gate the result registers between chains
+  logic result_clk;
+
+  dpd_clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     (reset || proc_finish),
+    .test_enable(scan_en),
+    .gated_clk  (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (reset) begin
+      last_chain <= 6'd0;
       result_flags <= 8'd0;
       delay0 <= 32'd0;
       delay1 <= 32'd0;
       residual <= 32'd0;
-    end else begin
-      active <= arm || ready_wait || proc_state != PROC_IDLE;
-      result_valid <= proc_finish;
-      if (proc_finish) begin
-        last_chain <= coef_chain_next;
-        delay0 <= {{2{lag0[5]}}, lag0, 8'd0, mu0};
-        delay1 <= {{2{lag1[5]}}, lag1, 8'd0, mu1};
-        if (finish_fail) begin
-          result_flags <= 8'h10;
-          residual <= 32'd0;
-        end else begin
-          result_flags <= {solve_status[3:1], 5'd0};
-          residual <= (solve_status[2:1] != 2'd0) ? 32'd0 : solve_residual;
-        end
+    end else if (proc_finish) begin
+      last_chain <= coef_chain_next;
+      delay0 <= {{2{lag0[5]}}, lag0, 8'd0, mu0};
+      delay1 <= {{2{lag1[5]}}, lag1, 8'd0, mu1};
+
+      // Report no residual for a withheld update
+      if (finish_fail) begin
+        result_flags <= 8'h10;
+        residual <= 32'd0;
+      end else begin
+        result_flags <= {solve_status[3:1], 5'd0};
+        residual <= (solve_status[2:1] != 2'd0) ? 32'd0 : solve_residual;
       end
     end
   end

@@ -149,7 +149,11 @@ module tranent_dpd (
   logic [63:0] chain_mask;
   logic [31:0] loading;
 
-  // Scan chains are stitched after placement
+  // Scan chains are stitched after placement, so scan_in has no load yet
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0] scan_in_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign scan_in_unused = scan_in;
   assign scan_out = 8'd0;
 
   dpd_clocking u_clocking (
@@ -296,6 +300,7 @@ module tranent_dpd (
   dpd_sequencer u_sequencer (
     .clk             (core_clk),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .enable          (enable),
     .chain_mask      (chain_mask),
     .loading         (loading),
