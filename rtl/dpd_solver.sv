@@ -60,12 +60,6 @@ module dpd_solver
     return place[5:0];
   endfunction
 
-  function automatic logic schedule_valid(input logic [1:0] lane, input logic [5:0] pass);
-    logic [10:0] entry;
-    entry = schedule_entry(LANE_COUNT, lane, pass);
-    return entry[10];
-  endfunction
-
   function automatic logic [61:0] bank_to_word(input logic [63:0] bank);
     return {bank[62:32], bank[30:0]};
   endfunction
@@ -199,10 +193,13 @@ module dpd_solver
 
   function automatic mask_table_t build_back_masks();
     mask_table_t masks;
+    logic [LANES-1:0] mask;
     for (int step = 0; step < TERMS; step++) begin
+      mask = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        masks[step][lane] = (back_count(lane, step) != 0);
+        if (back_count(lane, step) != 0) mask = mask | LANES'(1 << lane);
       end
+      masks[step] = mask;
     end
     return masks;
   endfunction
@@ -213,14 +210,14 @@ module dpd_solver
   localparam count_table_t BACK_POSITIONS = build_back_positions();
   localparam mask_table_t BACK_MASKS = build_back_masks();
 
-  function automatic logic [ENTRY_BITS-1:0] job_entry(input logic [3:0] column, input int lane,
+  function automatic logic [ENTRY_BITS-1:0] job_entry(input logic [3:0] column, input logic [1:0] lane,
                                                       input logic [2:0] slot);
-    return JOB_TABLE[{column, 2'(lane), slot}];
+    return JOB_TABLE[{column, lane, slot}];
   endfunction
 
-  function automatic logic [ENTRY_BITS-1:0] back_entry(input logic [3:0] step, input int lane,
+  function automatic logic [ENTRY_BITS-1:0] back_entry(input logic [3:0] step, input logic [1:0] lane,
                                                        input logic [2:0] position);
-    return BACK_TABLE[{step, 2'(lane), position}];
+    return BACK_TABLE[{step, lane, position}];
   endfunction
 
   // Halves of a 31-bit complex word {I[30:0], Q[30:0]}
@@ -500,9 +497,9 @@ module dpd_solver
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       if (gen_mode == GEN_BACK) begin
-        gen_entry[l] = back_entry(gen_column[3:0], l, gen_slot);
+        gen_entry[l] = back_entry(gen_column[3:0], 2'(l), gen_slot);
       end else begin
-        gen_entry[l] = job_entry(gen_column[3:0], l, gen_slot);
+        gen_entry[l] = job_entry(gen_column[3:0], 2'(l), gen_slot);
       end
       gen_slot_jobs[l] = gen_entry[l][6];
     end
@@ -883,6 +880,7 @@ module dpd_solver
   logic [4:0] capture_column;
   logic [2:0] capture_slot;
   logic [5:0] capture_pass;
+  logic [10:0] capture_entry [LANES];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -901,6 +899,7 @@ module dpd_solver
     if (phase == PHASE_PASSES && row_valid && row_last) begin
       capture_mode <= GEN_IDLE;
       capture_pass <= pass_count;
+      capture_entry <= pass_entry;
     end else if (control_3.last) begin
       capture_mode <= control_3.mode;
       capture_column <= control_3.column;
@@ -955,8 +954,8 @@ module dpd_solver
     for (int l = 0; l < LANES; l++) begin
       logic [10:0] entry;
       logic [ENTRY_BITS-1:0] job;
-      entry = schedule_entry(LANE_COUNT, 2'(l), capture_pass);
-      job = job_entry(capture_column[3:0], l, capture_slot);
+      entry = capture_entry[l];
+      job = job_entry(capture_column[3:0], 2'(l), capture_slot);
       landed[l] = '0;
       if (capture_mode == GEN_IDLE) begin
         landed[l].valid = sum_landed && entry[10];
@@ -1463,7 +1462,7 @@ module dpd_solver
     end else begin
       if (sum_landed && capture_mode == GEN_IDLE) begin
         for (int l = 0; l < LANES; l++) begin
-          if (schedule_valid(2'(l), capture_pass) && acc_saturated[l]) saturation_flag <= 1'b1;
+          if (capture_entry[l][10] && acc_saturated[l]) saturation_flag <= 1'b1;
         end
       end
       if (root_from_lane && root_value_bad) pivot_fail_flag <= 1'b1;
@@ -1508,11 +1507,10 @@ module dpd_solver
 
   // Checks
 
-  // The row turnaround is a fixed pipeline when the
-  // root unit is free as the pivot lands and the sum of row j + 1 waits in
-  // its result register as the root completes. A cycle-range property
-  // would state the bound directly, but neither Verilator nor read_slang
-  // accepts one, so both conditions are asserted instead.
+  // The row turnaround is a fixed pipeline of 23 cycles when the root unit
+  // is free as the pivot lands and the sum of row j + 1 waits in its result
+  // register as the root completes. Neither Verilator nor read_slang accepts
+  // a cycle-range property, so these two conditions are asserted instead.
   always_ff @(posedge clk) begin
     if (!reset && sum_landed && capture_mode == GEN_CHOLESKY && capture_slot == 3'd0 && capture_column != 5'd0) begin
       assert (!root_busy);
