@@ -42,7 +42,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -81,7 +81,8 @@
       "+test=silent",
       "+test=clipped",
       "+test=cond"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/dpd_model.py",

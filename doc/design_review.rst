@@ -106,9 +106,14 @@ First review
      - Counting a cycle per named stage, the row turnaround reached 16 to 21
        cycles.
      - serious
-     - The pivot is forwarded to the root beside the lanes, the root takes
-       at most 8 cycles, and the scale path is a wide multiplier.
-     - turnaround assertion in ``dpd_solver``, every bench run
+     - The pivot is forwarded to the root beside the lanes and the scale
+       path is a wide multiplier. Still open: the measured turnaround is
+       23 cycles (4 MAC, 1 capture, 12 root, 1, 4 scale, 1 write), because
+       two Newton iterations are five dependent 32-bit multiplies of two
+       stages each. An interpolated seed with one iteration, and the pivot
+       square taken beside the lane, would bring it near 16.
+     - immediate assertions in ``dpd_solver`` on the fixed pipeline, every
+       bench run; the 16-cycle bound is not met
    * - DR-12
      - The cycle budget was held to the period and not to the chain
        latency, which was then 33,055 cycles.
