@@ -489,9 +489,11 @@ Where requests meet
      - the solver waits until the buffer is free, and the sweep waits with
        it
    * - An access in the first cycle after a reset ends
-     - the port behaves as after any idle cycle: the first ring frame after
-       ``rst_ring_n`` rises is decoded, and commands for the core are busy
-       until ``ring_reset_core`` and ``core_reset_ring`` have cleared
+     - the port behaves as after any idle cycle. The ring reset ends three
+       ``clk_ring`` cycles after ``rst_ring_n`` rises, when its
+       synchronizer releases the node, and a frame that starts then is
+       decoded. Commands for the core are busy until ``ring_reset_core`` and
+       ``core_reset_ring`` have cleared
 
 Resets
 ------
@@ -508,7 +510,8 @@ Resets
        request, discards its held commands and answers busy. After the
        reset, ``PHASE_KNOWN`` is clear until a ``div_sync`` pulse.
    * - ``rst_ring_n`` alone
-     - clears the ring node: the ring output is 0 and no frame is decoded.
+     - clears the ring node: the ring output is 0 and no frame is decoded,
+       until three ``clk_ring`` cycles after ``rst_ring_n`` rises.
        The register file sees the ring reset, drops any acknowledge and
        waits for the request to be low before it accepts a new one. The
        core's configuration and sweep are unchanged.

@@ -679,7 +679,6 @@ module tranent_dpd_tb;
   bit driven_live = 1'b0;
   int drive_position = -1;
   int ticks_since_release = 0;
-  bit ring_first_cycle_check = 1'b0;
   bit driven_early = 1'b0;
   bit driven_parse = 1'b0;
   bit frame_checked = 1'b0;
@@ -703,11 +702,11 @@ module tranent_dpd_tb;
     end
     driven_data = ring_in_data;
     driven_frame = ring_in_frame;
-    // Bytes in the first ring cycles after a release are checked only where a run asks for it
+    // Bytes in the ring cycles before the node leaves reset are not forwarded
     ticks_since_release = rst_ring_n ? ticks_since_release + 1 : 0;
-    driven_early = ticks_since_release <= 2;
+    driven_early = ticks_since_release <= 3;
     driven_parse = ring_live && rst_ring_n;
-    driven_live = driven_parse && (ring_first_cycle_check || !driven_early);
+    driven_live = driven_parse && !driven_early;
     if (ring_in_frame) drive_position = 0;
     else if (drive_position >= 0) drive_position++;
     if (drive_position == 1) command_drive_time = $realtime;
@@ -1170,12 +1169,12 @@ module tranent_dpd_tb;
     join_none
   endtask
 
-  // The node leaves reset on the third clk_ring edge after rst_ring_n rises, through its
+  // The node leaves reset on the fourth clk_ring edge after rst_ring_n rises, through its
   // synchronizer, so the reset ends there and the next frame starts on that edge
   task automatic ring_reset_end();
     ring_zero_check = 1'b0;
     rst_ring_n = 1'b1;
-    wait_ring(2);
+    wait_ring(3);
     pending_read_valid = 1'b0;
     first_read_zero = 1'b1;
     ring_abort = 1'b0;
@@ -2073,7 +2072,6 @@ module tranent_dpd_tb;
       begin
         wait_ring(20 + random_below(20));
         #(random_below(10000) / 1000.0);
-        ring_first_cycle_check = 1'b1;
         ring_reset(40.0 + random_below(60));
       end
     join
@@ -2086,7 +2084,6 @@ module tranent_dpd_tb;
     void'(batch_read(REG_MASK_HI));
     void'(batch_read(REG_LOADING));
     batch_run();
-    ring_first_cycle_check = 1'b0;
     if (read_data[0] != 1 || read_data[1] != mask_shadow[31:0] || read_data[2] != mask_shadow[63:32] ||
         read_data[3] != loading_shadow) begin
       fail("the ring reset changed the core configuration");

@@ -1,0 +1,96 @@
+# Tranent-DPD sign-off configuration
+
+include = "signoff/tranent_dpd.limits.toml"
+design = "$design"
+
+[vars]
+design = "design.json"
+variant = "base"
+
+[files]
+synth = "build/flow/results/asap7/tranent_dpd/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/tranent_dpd/$variant/6_final.odb"
+gds = "build/flow/results/asap7/tranent_dpd/$variant/6_final.gds"
+
+# Modes, picked in the SDC by SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/tranent_dpd.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tranent_dpd.sdc"]
+
+# In shift the tester times every data port on clk_scan, with the budget
+# of the scan ports
+[[timing.port]]
+name = "ref_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "coef_ready"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "coef_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "obs_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "div_sync"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Macros
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+# Resets and the ring transfer
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each synchronized on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "in shift every flop runs on clk_scan, and the resets are held inactive by the tester"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req", "u_regfile.ack"]
+reason = "return-to-zero request and acknowledge of the held-word transfer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.req_word", "u_regfile.ack_data"]
+reason = "held command word and read data, steady while the request or acknowledge is up"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocking.core_reset", "u_clocking.ring_reset", "u_clocking.ring_reset_core"]
+reason = "each domain's reset carried into the other clock by a two-stage synchronizer"
