@@ -302,7 +302,6 @@ module dpd_delay_search #(
   logic signed [24:0] square_cross;
   logic [23:0]        square_low;
   logic [47:0]        square;
-  logic [47:0]        square_i;
   logic [47:0]        power;
   logic               power_valid;
 
@@ -319,12 +318,14 @@ module dpd_delay_search #(
     square <= {square_high, square_low} + 48'($signed({square_cross, 13'd0}));
   end
 
+  // Add the Q square to the I square in place. The tracker reads the power
+  // in the cycle that the next I square overwrites it.
   always_ff @(posedge gated_clk) begin
     if (part_valid[2]) begin
       if (part_is_q[2]) begin
-        power <= square_i + square;
+        power <= power + square;
       end else begin
-        square_i <= square;
+        power <= square;
       end
     end
   end
@@ -398,7 +399,6 @@ module dpd_delay_search #(
   logic              step2_valid;
   logic signed [49:0] den_partial;
   logic signed [48:0] num_up;
-  logic [47:0]       num_down;
   logic [48:0]       den;
   logic [47:0]       num_magnitude;
   logic              num_negative;
@@ -409,22 +409,21 @@ module dpd_delay_search #(
     if (track_done) begin
       den_partial <= $signed({1'b0, peak, 1'b0}) - $signed({2'b00, peak_below});
       num_up <= $signed({1'b0, peak_above}) - $signed({1'b0, peak_below});
-      num_down <= peak_below - peak_above;
       edge_fail <= peak_lag == 5'd0 || peak_lag == 5'(LAG_LAST);
       peak_lag_signed <= 6'(peak_lag) - 6'sd1;
     end
     if (step1_valid) begin
       den <= 49'(den_partial - $signed({2'b00, peak_above}));
       num_negative <= num_up[48];
-      num_magnitude <= num_up[48] ? num_down : 48'(num_up);
+      num_magnitude <= 48'(num_up[48] ? -num_up : num_up);
     end
   end
 
   // Restoring division q = |num| * 2^15 / den, one quotient bit every two
   // cycles. It runs in non-restoring form, which gives the same quotient
   // bits, with the remainder kept doubled and 2 den as the divisor. The
-  // 52-bit add of a step is split at bit 26 with a carry select, so that
-  // each cycle holds one 26-bit add.
+  // 52-bit add of a step is split at bit 26, the low half in the first
+  // cycle and the high half with the registered carry in the second.
   logic        divide_run;
   logic [4:0]  divide_step;
   logic signed [51:0] remainder;
@@ -436,14 +435,12 @@ module dpd_delay_search #(
   logic [26:0] low_sum;
   logic [25:0] low_part;
   logic        low_carry;
-  logic [25:0] high_plain;
-  logic [25:0] high_carried;
   logic [25:0] high_part;
 
   assign shifted = {remainder[50:0], 1'b0};
   assign addend = remainder[51] ? {2'b00, den, 1'b0} : ~{2'b00, den, 1'b0};
   assign low_sum = 27'(shifted[25:0]) + 27'(addend[25:0]) + 27'(!remainder[51]);
-  assign high_part = low_carry ? high_carried : high_plain;
+  assign high_part = shifted[51:26] + addend[51:26] + 26'(low_carry);
 
   always_ff @(posedge gated_clk) begin
     if (step2_valid) begin
@@ -452,8 +449,6 @@ module dpd_delay_search #(
     end else if (divide_run && !divide_step[0]) begin
       low_part <= low_sum[25:0];
       low_carry <= low_sum[26];
-      high_plain <= shifted[51:26] + addend[51:26];
-      high_carried <= shifted[51:26] + addend[51:26] + 26'd1;
     end else if (divide_run) begin
       remainder <= {high_part, low_part};
       quotient <= {quotient[14:0], !high_part[25]};

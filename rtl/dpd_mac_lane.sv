@@ -50,12 +50,14 @@ module dpd_mac_lane (
     sum_clear <= product_clear;
   end
 
-  // Operand registers
+  // Operand registers with the pre-adds of a three-multiply product
   logic operand_clk;
   logic signed [15:0] a_i;
   logic signed [15:0] a_q;
   logic signed [15:0] b_i;
-  logic signed [15:0] b_q;
+  logic signed [16:0] a_sum;
+  logic signed [16:0] b_sum;
+  logic signed [16:0] b_difference;
 
   dpd_clock_gate u_operand_gate (
     .clk(clk),
@@ -68,15 +70,17 @@ module dpd_mac_lane (
     a_i <= op_a[31:16];
     a_q <= op_a[15:0];
     b_i <= op_b[31:16];
-    b_q <= op_b[15:0];
+    a_sum <= 17'(signed'(op_a[31:16])) + 17'(signed'(op_a[15:0]));
+    b_sum <= 17'(signed'(op_b[31:16])) + 17'(signed'(op_b[15:0]));
+    b_difference <= 17'(signed'(op_b[15:0])) - 17'(signed'(op_b[31:16]));
   end
 
-  // Partial products
+  // Partial products: real = b_i*(a_i + a_q) + a_q*(b_q - b_i),
+  // imaginary = a_i*(b_i + b_q) - b_i*(a_i + a_q)
   logic product_clk;
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_qq;
-  logic signed [31:0] product_iq;
-  logic signed [31:0] product_qi;
+  logic signed [32:0] product_shared;
+  logic signed [32:0] product_real;
+  logic signed [32:0] product_imag;
 
   dpd_clock_gate u_product_gate (
     .clk(clk),
@@ -86,10 +90,9 @@ module dpd_mac_lane (
   );
 
   always_ff @(posedge product_clk) begin
-    product_ii <= a_i * b_i;
-    product_qq <= a_q * b_q;
-    product_iq <= a_i * b_q;
-    product_qi <= a_q * b_i;
+    product_shared <= 33'(b_i * a_sum);
+    product_real <= 33'(a_q * b_difference);
+    product_imag <= 33'(a_i * b_sum);
   end
 
   // Combine parts of conj(a) * b
@@ -99,8 +102,8 @@ module dpd_mac_lane (
   logic signed [32:0] real_part;
   logic signed [32:0] imag_part;
 
-  assign real_part = 33'(product_ii) + 33'(product_qq);
-  assign imag_part = 33'(product_iq) - 33'(product_qi);
+  assign real_part = product_shared + product_real;
+  assign imag_part = product_imag - product_shared;
 
   dpd_clock_gate u_sum_gate (
     .clk(clk),

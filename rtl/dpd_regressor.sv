@@ -369,9 +369,14 @@ module dpd_regressor (
     end
   end
 
+  // Load the terms without an enable, because the solver reads them only
+  // with row_valid
+  always_ff @(posedge rows_clk) begin
+    row_terms <= arranged;
+  end
+
   always_ff @(posedge rows_clk) begin
     if (row_flag_valid[1]) begin
-      row_terms <= arranged;
       if (row_flag_even[1]) begin
         row_obs <= obs_word[31:0];
         obs_odd <= obs_word[63:32];

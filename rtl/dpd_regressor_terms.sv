@@ -101,15 +101,19 @@ module dpd_regressor_terms (
   logic [14:0] energy_t3b;
   logic [14:0] energy_t5a;
   logic [14:0] energy_t5b;
+  logic [6:0]  energy_t7a;
 
   always_ff @(posedge gated_clk) begin
     energy_t3a <= energy_e3;
     energy_t3b <= energy_t3a;
     energy_t5a <= energy_t3b;
     energy_t5b <= energy_t5a;
+    energy_t7a <= energy_t5b[14:8];
   end
 
-  // Order 3, 5 and 7, each as byte products then one floor shift
+  // Order 3, 5 and 7, each as the low byte of e in one cycle and the high
+  // bits in the next. The low 8 bits of the first product only feed the
+  // floor shift, so they are dropped there.
   logic [31:0] t3_t3b;
   logic [31:0] t3_t5a;
   logic [31:0] t3_t5b;
@@ -119,50 +123,47 @@ module dpd_regressor_terms (
   logic [31:0] t7_out;
 
   for (genvar part = 0; part < 2; part++) begin : g_orders
-    logic signed [24:0] t3_high;
-    logic signed [24:0] t3_low;
-    logic signed [24:0] t5_high;
-    logic signed [24:0] t5_low;
-    logic signed [24:0] t7_high;
-    logic signed [24:0] t7_low;
-    logic signed [32:0] t3_sum;
-    logic signed [32:0] t5_sum;
-    logic signed [32:0] t7_sum;
+    logic signed [15:0] t3_low;
+    logic signed [15:0] t5_low;
+    logic signed [15:0] t7_low;
+    logic signed [23:0] t3_sum;
+    logic signed [23:0] t5_sum;
+    logic signed [23:0] t7_sum;
 
     // Multiply t1 by e
     always_ff @(posedge gated_clk) begin
-      t3_high <= 25'($signed(t1_e3[16*part +: 16])) * $signed({1'b0, energy_e3[14:8]});
-      t3_low  <= 25'($signed(t1_e3[16*part +: 16])) * $signed({1'b0, energy_e3[7:0]});
+      t3_low <= 16'((24'($signed(t1_e3[16*part +: 16])) * $signed({1'b0, energy_e3[7:0]})) >>> 8);
     end
 
-    assign t3_sum = (33'(t3_high) <<< 8) + 33'(t3_low);
+    assign t3_sum = 24'(t3_low)
+                  + 24'($signed(t1_t3a[16*part +: 16])) * $signed({1'b0, energy_t3a[14:8]});
 
     always_ff @(posedge gated_clk) begin
-      t3_t3b[16*part +: 16] <= 16'(t3_sum >>> 15);
+      t3_t3b[16*part +: 16] <= 16'(t3_sum >>> 7);
     end
 
     // Multiply t3 by e
     always_ff @(posedge gated_clk) begin
-      t5_high <= 25'($signed(t3_t3b[16*part +: 16])) * $signed({1'b0, energy_t3b[14:8]});
-      t5_low  <= 25'($signed(t3_t3b[16*part +: 16])) * $signed({1'b0, energy_t3b[7:0]});
+      t5_low <= 16'((24'($signed(t3_t3b[16*part +: 16])) * $signed({1'b0, energy_t3b[7:0]})) >>> 8);
     end
 
-    assign t5_sum = (33'(t5_high) <<< 8) + 33'(t5_low);
+    assign t5_sum = 24'(t5_low)
+                  + 24'($signed(t3_t5a[16*part +: 16])) * $signed({1'b0, energy_t5a[14:8]});
 
     always_ff @(posedge gated_clk) begin
-      t5_t5b[16*part +: 16] <= 16'(t5_sum >>> 15);
+      t5_t5b[16*part +: 16] <= 16'(t5_sum >>> 7);
     end
 
     // Multiply t5 by e
     always_ff @(posedge gated_clk) begin
-      t7_high <= 25'($signed(t5_t5b[16*part +: 16])) * $signed({1'b0, energy_t5b[14:8]});
-      t7_low  <= 25'($signed(t5_t5b[16*part +: 16])) * $signed({1'b0, energy_t5b[7:0]});
+      t7_low <= 16'((24'($signed(t5_t5b[16*part +: 16])) * $signed({1'b0, energy_t5b[7:0]})) >>> 8);
     end
 
-    assign t7_sum = (33'(t7_high) <<< 8) + 33'(t7_low);
+    assign t7_sum = 24'(t7_low)
+                  + 24'($signed(t5_t7a[16*part +: 16])) * $signed({1'b0, energy_t7a});
 
     always_ff @(posedge gated_clk) begin
-      t7_out[16*part +: 16] <= 16'(t7_sum >>> 15);
+      t7_out[16*part +: 16] <= 16'(t7_sum >>> 7);
     end
   end
 

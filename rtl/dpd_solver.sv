@@ -54,7 +54,7 @@ module dpd_solver
     return place[7:6];
   endfunction
 
-  function automatic logic [5:0] place_address(input logic [4:0] k, input logic [4:0] j);
+  function automatic logic [5:0] table_address(input logic [4:0] k, input logic [4:0] j);
     logic [8:0] place;
     place = entry_place(LANE_COUNT, k, j);
     return place[5:0];
@@ -87,6 +87,35 @@ module dpd_solver
       end
     end
     return best;
+  endfunction
+
+  // Factor-bank address of entry (k, j) for j <= k. The entries of a row
+  // below the diagonal lie at consecutive addresses, so the placement table
+  // reduces to a diagonal address and a row base for each row.
+  typedef logic [5:0] address_table_t [32];
+
+  function automatic address_table_t build_diagonal_addresses();
+    address_table_t addresses;
+    for (int k = 0; k < 32; k++) begin
+      addresses[k] = (k <= TERMS) ? table_address(5'(k), 5'(k)) : 6'd0;
+    end
+    return addresses;
+  endfunction
+
+  function automatic address_table_t build_row_bases();
+    address_table_t addresses;
+    for (int k = 0; k < 32; k++) begin
+      addresses[k] = (k > 0 && k <= TERMS) ? table_address(5'(k), 5'd0) : 6'd0;
+    end
+    return addresses;
+  endfunction
+
+  localparam address_table_t DIAGONAL_ADDRESS = build_diagonal_addresses();
+  localparam address_table_t ROW_BASE = build_row_bases();
+
+  function automatic logic [5:0] place_address(input logic [4:0] k, input logic [4:0] j);
+    if (k == j) return DIAGONAL_ADDRESS[k];
+    return ROW_BASE[k] + 6'(j);
   endfunction
 
   // Tables indexed by {column or step, lane, slot}
@@ -209,6 +238,19 @@ module dpd_solver
   localparam entry_table_t BACK_TABLE = build_back();
   localparam count_table_t BACK_POSITIONS = build_back_positions();
   localparam mask_table_t BACK_MASKS = build_back_masks();
+
+  // Lane that owns each row
+  typedef logic [1:0] owner_table_t [32];
+
+  function automatic owner_table_t build_owners();
+    owner_table_t owners;
+    for (int k = 0; k < 32; k++) begin
+      owners[k] = (k <= TERMS) ? place_lane(5'(k), 5'(k)) : 2'd0;
+    end
+    return owners;
+  endfunction
+
+  localparam owner_table_t ROW_OWNER = build_owners();
 
   function automatic logic [ENTRY_BITS-1:0] job_entry(input logic [3:0] column, input logic [1:0] lane,
                                                       input logic [2:0] slot);
@@ -449,6 +491,19 @@ module dpd_solver
   logic [TERMS-1:0] broadcast_scale_hit [2];
   logic [61:0] copy_word;
   logic [61:0] scale_word;
+  logic broadcast_copy;
+  logic [61:0] broadcast_write_word;
+
+  // Copies of row j + 1 end before L[j+1][j] is scaled, and the next copies
+  // wait for it, so a copy and a scale write never meet and share one word
+  assign broadcast_copy = control_3.copy && (control_3.mode == GEN_CHOLESKY);
+  assign broadcast_write_word = broadcast_copy ? copy_word : scale_word;
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(broadcast_copy && (|broadcast_scale_hit[0] || |broadcast_scale_hit[1])));
+    end
+  end
 
   for (genvar b = 0; b < 2; b++) begin : buffers
     for (genvar e = 0; e < TERMS; e++) begin : entries
@@ -464,7 +519,7 @@ module dpd_solver
       logic [61:0] value;
 
       always_ff @(posedge entry_clk) begin
-        value <= broadcast_copy_hit[b][e] ? copy_word : scale_word;
+        value <= broadcast_write_word;
       end
 
       assign broadcast[b][e] = value;
@@ -580,9 +635,10 @@ module dpd_solver
     gen_control.mode = gen_mode;
     gen_control.column = gen_column;
     gen_control.slot = gen_slot;
-    gen_control.index = gen_index;
+    // Back substitution reads z[k] from buffer 0 through the broadcast port
+    gen_control.index = (gen_mode == GEN_BACK) ? gen_column[3:0] : gen_index;
     gen_control.buffer = (gen_mode == GEN_CHOLESKY) ? gen_column[0] : 1'b0;
-    gen_control.copy_lane = place_lane(gen_column + 5'd1, gen_column + 5'd1);
+    gen_control.copy_lane = ROW_OWNER[gen_column + 5'd1];
     gen_control.copy = gen_go && (gen_mode == GEN_CHOLESKY) && (gen_column != 5'd0) && (gen_phase == 2'd0)
                        && (gen_slot == 3'd0);
     for (int l = 0; l < LANES; l++) begin
@@ -761,6 +817,14 @@ module dpd_solver
     end
   end
 
+  // Read the coefficients through the broadcast port, because coefficient k
+  // replaces z[k] in buffer 0 once back substitution step k has read it
+  logic broadcast_buffer;
+  logic [3:0] broadcast_index;
+
+  assign broadcast_buffer = (phase == PHASE_COEF_WRITE) ? 1'b0 : control_2.buffer;
+  assign broadcast_index = (phase == PHASE_COEF_WRITE) ? write_index : control_2.index;
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       bank_rd_addr[l] <= place_address(gen_read_row[l], gen_read_column[l]);
@@ -768,7 +832,7 @@ module dpd_solver
       lane_2[l] <= lane_1[l];
       lane_3[l] <= lane_2[l];
     end
-    broadcast_word <= broadcast[control_2.buffer][control_2.index];
+    broadcast_word <= broadcast[broadcast_buffer][broadcast_index];
   end
 
   // Bank words land straight in gated registers
@@ -804,8 +868,21 @@ module dpd_solver
     assign factor_word[l] = factor_value;
     assign entry_word[l] = entry_value;
 
+    // Select among the lane's own rows only, because a lane reads the
+    // solution of its own rows and nothing else
+    logic [61:0] solution_select;
+
+    always_comb begin
+      solution_select = '0;
+      for (int e = 0; e < TERMS; e++) begin
+        if (ROW_OWNER[e] == 2'(l) && lane_2[l].solution_index == 4'(e)) begin
+          solution_select = solution_select | broadcast[1][e];
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
-      solution_word[l] <= broadcast[1][lane_2[l].solution_index];
+      solution_word[l] <= solution_select;
     end
   end
 
@@ -819,6 +896,31 @@ module dpd_solver
       row_vector[t] = row_terms[32*t +: 32];
     end
     row_vector[TERMS] = {16'($signed(row_obs[31:16]) >>> 1), 16'($signed(row_obs[15:0]) >>> 1)};
+  end
+
+  // Row operand of each lane among the rows it owns
+  logic [31:0] pass_row [LANES];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      pass_row[l] = '0;
+      for (int k = 0; k <= TERMS; k++) begin
+        if (ROW_OWNER[k] == 2'(l) && pass_entry[l][9:5] == 5'(k)) begin
+          pass_row[l] = pass_row[l] | row_vector[k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (!reset && phase == PHASE_PASSES && pass_entry[l][10]) begin
+        assert (ROW_OWNER[pass_entry[l][9:5]] == 2'(l));
+      end
+      if (!reset && lane_3[l].op && lane_3[l].b_source == SOURCE_SOLUTION) begin
+        assert (ROW_OWNER[5'(lane_3[l].solution_index)] == 2'(l));
+      end
+    end
   end
 
   function automatic logic [31:0] pick_operand(input logic [1:0] source, input logic low,
@@ -836,7 +938,7 @@ module dpd_solver
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (phase == PHASE_PASSES) begin
-        op_a[l] <= row_vector[pass_entry[l][9:5]];
+        op_a[l] <= pass_row[l];
         op_b[l] <= row_vector[pass_entry[l][4:0]];
         op_clear[l] <= first_row;
         op_shift[l] <= 1'b0;
@@ -864,10 +966,17 @@ module dpd_solver
   end
 
   // Keep each slot's entry until its sum lands
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      if (control_3.last) entry_pending[l] <= entry_word[l];
-    end
+  logic pending_clk;
+
+  dpd_clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(control_3.last),
+    .test_enable(scan_en),
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    entry_pending <= entry_word;
   end
 
   // Copy row j + 1 into the broadcast buffer as its owner reads it
@@ -942,10 +1051,17 @@ module dpd_solver
 
   assign back_mask = BACK_MASKS[capture_column[3:0]];
 
-  always_ff @(posedge clk) begin
-    if (control_3.last && control_3.mode == GEN_BACK) begin
-      back_word <= broadcast[0][control_3.column[3:0]];
-    end
+  logic back_word_clk;
+
+  dpd_clock_gate u_back_word_gate (
+    .clk(clk),
+    .enable(control_3.last && control_3.mode == GEN_BACK),
+    .test_enable(scan_en),
+    .gated_clk(back_word_clk)
+  );
+
+  always_ff @(posedge back_word_clk) begin
+    back_word <= broadcast_word;
   end
 
   // Each lane holds its sum in a result register and one spare, so that a
@@ -969,12 +1085,11 @@ module dpd_solver
       end else begin
         landed[l].valid = sum_landed && (capture_mode == GEN_CHOLESKY) && job[6];
         landed[l].pivot = job[5];
-        if (job[5]) begin
-          landed[l].value_i = 41'(diagonal_load) - 41'(signed'(acc_i[l]));
-        end else begin
-          landed[l].value_i = 41'(signed'(entry_pending[l][61:31])) - 41'(signed'(acc_i[l]));
-          landed[l].value_q = 41'(signed'(entry_pending[l][30:0])) - 41'(signed'(acc_q[l]));
-        end
+        // Share one subtractor between the pivot and the entry, because a
+        // pivot's imaginary part is never read
+        landed[l].value_i = (job[5] ? 41'(diagonal_load) : 41'(signed'(entry_pending[l][61:31])))
+                            - 41'(signed'(acc_i[l]));
+        landed[l].value_q = 41'(signed'(entry_pending[l][30:0])) - 41'(signed'(acc_q[l]));
         landed[l].row = job[4:0];
         landed[l].column = capture_column;
         landed[l].address = place_address(job[4:0], capture_column);
@@ -1040,27 +1155,35 @@ module dpd_solver
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_landed) begin
-      residual_total <= residual_sum;
-    end
+  logic residual_clk;
+
+  dpd_clock_gate u_residual_gate (
+    .clk(clk),
+    .enable(sum_landed && capture_mode == GEN_RESIDUAL),
+    .test_enable(scan_en),
+    .gated_clk(residual_clk)
+  );
+
+  always_ff @(posedge residual_clk) begin
+    residual_total <= residual_sum;
   end
 
   // Use of the lane results
 
   logic norm_pending;
-  logic signed [40:0] norm_value_i;
-  logic signed [40:0] norm_value_q;
+  logic signed [33:0] norm_value_i;
+  logic signed [33:0] norm_value_q;
   scale_tag_t norm_tag;
   logic coef_u_pending;
-  logic signed [40:0] coef_u_value_i;
-  logic signed [40:0] coef_u_value_q;
+  logic signed [33:0] coef_u_value_i;
+  logic signed [33:0] coef_u_value_q;
   logic [4:0] coef_u_index;
   logic coef_v_pending;
-  logic signed [40:0] coef_v_value_i;
-  logic signed [40:0] coef_v_value_q;
+  logic signed [33:0] coef_v_value_i;
+  logic signed [33:0] coef_v_value_q;
   logic [4:0] coef_v_index;
   logic sigma_pending;
+  logic scale_spacing;
   logic [LANES-1:0] eligible_scale;
   logic [LANES-1:0] eligible_root;
   logic [1:0] scale_lane;
@@ -1081,6 +1204,19 @@ module dpd_solver
   // Pick the scale-path op of this cycle
   logic [4:0] pick_row;
   logic [4:0] pick_column;
+  logic factor_sigma;
+  logic factor_pivot;
+  logic [4:0] factor_index;
+  logic [1:0] shift_kind;
+  logic [4:0] shift_first;
+  logic [4:0] shift_second;
+  logic [6:0] shift_base;
+
+  // Shift kinds: fixed, pivot root, sum of two diagonal shifts, difference
+  localparam logic [1:0] SHIFT_FIXED = 2'd0;
+  localparam logic [1:0] SHIFT_PIVOT = 2'd1;
+  localparam logic [1:0] SHIFT_SUM = 2'd2;
+  localparam logic [1:0] SHIFT_DIFFERENCE = 2'd3;
 
   always_comb begin
     scale_issue = 1'b0;
@@ -1088,13 +1224,18 @@ module dpd_solver
     scale_lane = 2'd0;
     scale_value_i = '0;
     scale_value_q = '0;
-    scale_factor = '0;
-    scale_shift = 6'd31;
     scale_round = 1'b0;
     scale_width = 2'd2;
     scale_tag = '0;
     pick_row = '0;
     pick_column = '0;
+    factor_sigma = 1'b0;
+    factor_pivot = 1'b0;
+    factor_index = '0;
+    shift_kind = SHIFT_FIXED;
+    shift_first = '0;
+    shift_second = '0;
+    shift_base = 7'd31;
     for (int l = LANES - 1; l >= 0; l--) begin
       if (eligible_scale[l]) begin
         scale_lane = 2'(l);
@@ -1109,13 +1250,13 @@ module dpd_solver
     pick_column = result_column[scale_lane];
     if (norm_pending) begin
       scale_issue = 1'b1;
-      scale_value_i = norm_value_i;
-      scale_value_q = norm_value_q;
+      scale_value_i = 41'(norm_value_i);
+      scale_value_q = 41'(norm_value_q);
       if (norm_tag.kind == SCALE_CHOLESKY) begin
-        scale_factor = pivot_root[0];
-        scale_shift = 6'(7'd31 + 7'(signed'(pivot_shift[0])));
+        factor_pivot = 1'b1;
+        shift_kind = SHIFT_PIVOT;
       end else begin
-        scale_factor = diagonal_root[norm_tag.column];
+        factor_index = norm_tag.column;
       end
       scale_width = 2'd1;
       scale_tag = norm_tag;
@@ -1123,27 +1264,30 @@ module dpd_solver
       scale_issue = 1'b1;
       scale_value_i = back_value_i;
       scale_value_q = back_value_q;
-      scale_factor = pivot_root[back_index[3:0]];
-      scale_shift = 6'(7'd31 + 7'(signed'(pivot_shift[back_index[3:0]])));
+      factor_pivot = 1'b1;
+      factor_index = back_index;
+      shift_kind = SHIFT_PIVOT;
       scale_width = 2'd1;
       scale_tag.kind = SCALE_BACK;
       scale_tag.row = back_index;
     end else if (coef_v_pending) begin
       scale_issue = 1'b1;
-      scale_value_i = coef_v_value_i;
-      scale_value_q = coef_v_value_q;
-      scale_factor = sigma_m;
-      scale_shift = 6'(7'd36 + 7'(signed'(diagonal_shift[coef_v_index])) - 7'(signed'(diagonal_shift[TERMS]))
-                       + 7'({coef_v_index[3:2], 1'b1}));
+      scale_value_i = 41'(coef_v_value_i);
+      scale_value_q = 41'(coef_v_value_q);
+      factor_sigma = 1'b1;
+      shift_kind = SHIFT_DIFFERENCE;
+      shift_first = coef_v_index;
+      shift_second = 5'(TERMS);
+      shift_base = 7'd36 + 7'({coef_v_index[3:2], 1'b1});
       scale_round = 1'b1;
       scale_width = 2'd0;
       scale_tag.kind = SCALE_COEF_V;
       scale_tag.row = coef_v_index;
     end else if (coef_u_pending) begin
       scale_issue = 1'b1;
-      scale_value_i = coef_u_value_i;
-      scale_value_q = coef_u_value_q;
-      scale_factor = diagonal_root[coef_u_index];
+      scale_value_i = 41'(coef_u_value_i);
+      scale_value_q = 41'(coef_u_value_q);
+      factor_index = coef_u_index;
       scale_tag.kind = SCALE_COEF_U;
       scale_tag.row = coef_u_index;
     end else if (|eligible_scale) begin
@@ -1156,22 +1300,57 @@ module dpd_solver
       scale_tag.column = pick_column;
       scale_tag.address = result_address[scale_lane];
       if (result_pass[scale_lane]) begin
-        scale_factor = diagonal_root[pick_row];
-        scale_shift = 6'(7'd31 + 7'(signed'(diagonal_shift[pick_row])) + 7'(signed'(diagonal_shift[pick_column])));
+        factor_index = pick_row;
+        shift_kind = SHIFT_SUM;
+        shift_first = pick_row;
+        shift_second = pick_column;
         scale_width = 2'd2;
         scale_tag.kind = SCALE_NORM_W;
       end else begin
-        scale_factor = pivot_root[pick_column[3:0]];
-        scale_shift = 6'(7'd31 + 7'(signed'(pivot_shift[pick_column[3:0]])));
+        factor_pivot = 1'b1;
+        factor_index = pick_column;
+        shift_kind = SHIFT_PIVOT;
         scale_width = 2'd1;
         scale_tag.kind = SCALE_CHOLESKY;
       end
     end else if (sigma_pending) begin
       scale_issue = 1'b1;
       scale_value_i = 41'(scaled_energy);
-      scale_factor = diagonal_root[TERMS];
-      scale_shift = 6'd32;
+      factor_index = 5'(TERMS);
+      shift_base = 7'd32;
       scale_tag.kind = SCALE_SIGMA;
+    end
+    if (scale_spacing) begin
+      scale_issue = 1'b0;
+      scale_from_lane = 1'b0;
+    end
+  end
+
+  // Read each root table once, at the index of the chosen op
+  always_comb begin
+    if (factor_sigma) begin
+      scale_factor = sigma_m;
+    end else if (factor_pivot) begin
+      scale_factor = pivot_root[factor_index[3:0]];
+    end else begin
+      scale_factor = diagonal_root[factor_index];
+    end
+    case (shift_kind)
+      SHIFT_PIVOT: scale_shift = 6'(shift_base + 7'(signed'(pivot_shift[factor_index[3:0]])));
+      SHIFT_SUM: scale_shift = 6'(shift_base + 7'(signed'(diagonal_shift[shift_first]))
+                                  + 7'(signed'(diagonal_shift[shift_second])));
+      SHIFT_DIFFERENCE: scale_shift = 6'(shift_base + 7'(signed'(diagonal_shift[shift_first]))
+                                         - 7'(signed'(diagonal_shift[shift_second])));
+      default: scale_shift = 6'(shift_base);
+    endcase
+  end
+
+  // Space the issues by two cycles for the shared multiplier
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scale_spacing <= 1'b0;
+    end else begin
+      scale_spacing <= scale_issue;
     end
   end
 
@@ -1217,17 +1396,59 @@ module dpd_solver
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (root_done && !root_fail) begin
-      if (root_for_pivot) begin
-        pivot_root[root_index[3:0]] <= root_result;
-        pivot_shift[root_index[3:0]] <= root_shift;
-      end else begin
-        diagonal_root[root_index] <= root_result;
-        diagonal_shift[root_index] <= root_shift;
-        if (root_index == 5'(TERMS)) scaled_energy <= root_normalized;
-      end
+  // Root tables in gated registers, one gate per entry
+  for (genvar e = 0; e <= TERMS; e++) begin : diagonal_roots
+    logic root_clk;
+
+    dpd_clock_gate u_root_gate (
+      .clk(clk),
+      .enable(root_done && !root_fail && !root_for_pivot && root_index == 5'(e)),
+      .test_enable(scan_en),
+      .gated_clk(root_clk)
+    );
+
+    logic [31:0] entry_root;
+    logic signed [4:0] entry_shift;
+
+    always_ff @(posedge root_clk) begin
+      entry_root <= root_result;
+      entry_shift <= root_shift;
     end
+
+    assign diagonal_root[e] = entry_root;
+    assign diagonal_shift[e] = entry_shift;
+
+    if (e == TERMS) begin : energy
+      logic [31:0] energy_value;
+
+      always_ff @(posedge root_clk) begin
+        energy_value <= root_normalized;
+      end
+
+      assign scaled_energy = energy_value;
+    end
+  end
+
+  for (genvar e = 0; e < TERMS; e++) begin : pivot_roots
+    logic root_clk;
+
+    dpd_clock_gate u_root_gate (
+      .clk(clk),
+      .enable(root_done && !root_fail && root_for_pivot && root_index[3:0] == 4'(e)),
+      .test_enable(scan_en),
+      .gated_clk(root_clk)
+    );
+
+    logic [31:0] entry_root;
+    logic signed [4:0] entry_shift;
+
+    always_ff @(posedge root_clk) begin
+      entry_root <= root_result;
+      entry_shift <= root_shift;
+    end
+
+    assign pivot_root[e] = entry_root;
+    assign pivot_shift[e] = entry_shift;
   end
 
   // Pending scale-path ops fed by earlier results
@@ -1240,49 +1461,84 @@ module dpd_solver
     end else begin
       if (scale_valid && (scale_result_tag.kind == SCALE_NORM_W || column_zero_result)) begin
         norm_pending <= 1'b1;
-      end else if (norm_pending) begin
+      end else if (norm_pending && !scale_spacing) begin
         norm_pending <= 1'b0;
       end
       if (scale_valid && scale_result_tag.kind == SCALE_COEF_U) begin
         coef_v_pending <= 1'b1;
-      end else if (coef_v_pending && !norm_pending && !back_pending) begin
+      end else if (coef_v_pending && !norm_pending && !back_pending && !scale_spacing) begin
         coef_v_pending <= 1'b0;
       end
       if (back_landed) begin
         back_pending <= 1'b1;
-      end else if (back_pending && !norm_pending) begin
+      end else if (back_pending && !norm_pending && !scale_spacing) begin
         back_pending <= 1'b0;
       end
       if (scale_valid && scale_result_tag.kind == SCALE_BACK) begin
         coef_u_pending <= 1'b1;
-      end else if (coef_u_pending && !norm_pending && !coef_v_pending && !back_pending) begin
+      end else if (coef_u_pending && !norm_pending && !coef_v_pending && !back_pending && !scale_spacing) begin
         coef_u_pending <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (scale_valid && (scale_result_tag.kind == SCALE_NORM_W || column_zero_result)) begin
-      norm_value_i <= 41'(scale_result_i);
-      norm_value_q <= 41'(scale_result_q);
-      norm_tag <= scale_result_tag;
-      norm_tag.kind <= column_zero_result ? SCALE_CHOLESKY : SCALE_NORM_A;
-    end
-    if (scale_valid && scale_result_tag.kind == SCALE_COEF_U) begin
-      coef_v_value_i <= 41'(scale_result_i);
-      coef_v_value_q <= 41'(scale_result_q);
-      coef_v_index <= scale_result_tag.row;
-    end
-    if (scale_valid && scale_result_tag.kind == SCALE_BACK) begin
-      coef_u_value_i <= 41'(scale_result_i);
-      coef_u_value_q <= 41'(scale_result_q);
-      coef_u_index <= scale_result_tag.row;
-    end
-    if (back_landed) begin
-      back_value_i <= 41'(43'(signed'(back_word[61:31]) >>> 10) - back_sum_i);
-      back_value_q <= 41'(43'((-42'(signed'(back_word[30:0]))) >>> 10) - back_sum_q);
-      back_index <= capture_column;
-    end
+  // Hold the operands of the pending ops in gated registers
+  logic norm_clk;
+  logic coef_v_clk;
+  logic coef_u_clk;
+  logic back_clk;
+
+  dpd_clock_gate u_norm_gate (
+    .clk(clk),
+    .enable(scale_valid && (scale_result_tag.kind == SCALE_NORM_W || column_zero_result)),
+    .test_enable(scan_en),
+    .gated_clk(norm_clk)
+  );
+
+  dpd_clock_gate u_coef_v_gate (
+    .clk(clk),
+    .enable(scale_valid && scale_result_tag.kind == SCALE_COEF_U),
+    .test_enable(scan_en),
+    .gated_clk(coef_v_clk)
+  );
+
+  dpd_clock_gate u_coef_u_gate (
+    .clk(clk),
+    .enable(scale_valid && scale_result_tag.kind == SCALE_BACK),
+    .test_enable(scan_en),
+    .gated_clk(coef_u_clk)
+  );
+
+  dpd_clock_gate u_back_gate (
+    .clk(clk),
+    .enable(back_landed),
+    .test_enable(scan_en),
+    .gated_clk(back_clk)
+  );
+
+  always_ff @(posedge norm_clk) begin
+    norm_value_i <= scale_result_i;
+    norm_value_q <= scale_result_q;
+    norm_tag <= scale_result_tag;
+    norm_tag.kind <= column_zero_result ? SCALE_CHOLESKY : SCALE_NORM_A;
+  end
+
+  always_ff @(posedge coef_v_clk) begin
+    coef_v_value_i <= scale_result_i;
+    coef_v_value_q <= scale_result_q;
+    coef_v_index <= scale_result_tag.row;
+  end
+
+  always_ff @(posedge coef_u_clk) begin
+    coef_u_value_i <= scale_result_i;
+    coef_u_value_q <= scale_result_q;
+    coef_u_index <= scale_result_tag.row;
+  end
+
+  always_ff @(posedge back_clk) begin
+    back_value_i <= 41'(43'(signed'(back_word[61:31]) >>> 10) - back_sum_i);
+    back_value_q <= 41'(43'((-42'(signed'(back_word[30:0]))) >>> 10) - back_sum_q);
+    back_index <= capture_column;
   end
 
   // Column 0 of the factor needs no sums, so each A[k][0] is scaled by the
@@ -1290,9 +1546,6 @@ module dpd_solver
   assign column_zero_result = scale_valid && scale_result_tag.kind == SCALE_NORM_A && scale_result_tag.column == 5'd0;
 
   // Scale results into the banks, the broadcast rows and the coefficients
-  logic [15:0] coef_i [TERMS];
-  logic [15:0] coef_q [TERMS];
-
   assign scale_word = {scale_result_i[30:0], scale_result_q[30:0]};
 
   always_comb begin
@@ -1307,6 +1560,9 @@ module dpd_solver
         end
         if (scale_valid && scale_result_tag.kind == SCALE_BACK) begin
           broadcast_scale_hit[b][e] = (b == 1) && (scale_result_tag.row == 5'(e));
+        end
+        if (scale_valid && scale_result_tag.kind == SCALE_COEF_V) begin
+          broadcast_scale_hit[b][e] = (b == 0) && (scale_result_tag.row == 5'(e));
         end
       end
     end
@@ -1330,10 +1586,6 @@ module dpd_solver
   end
 
   always_ff @(posedge clk) begin
-    if (scale_valid && scale_result_tag.kind == SCALE_COEF_V) begin
-      coef_i[scale_result_tag.row[3:0]] <= scale_result_i[15:0];
-      coef_q[scale_result_tag.row[3:0]] <= scale_result_q[15:0];
-    end
     if (scale_valid && scale_result_tag.kind == SCALE_SIGMA) begin
       sigma_m <= scale_result_i[31:0];
     end
@@ -1440,9 +1692,10 @@ module dpd_solver
   always_ff @(posedge clk) begin
     if (phase == PHASE_COEF_WRITE) begin
       coef_wr_index <= write_index;
-      coef_wr_data <= {coef_i[write_index], coef_q[write_index]};
     end
   end
+
+  assign coef_wr_data = {broadcast_word[46:31], broadcast_word[15:0]};
 
   // Flags and counters of one solve
   always_ff @(posedge clk) begin
@@ -1507,7 +1760,7 @@ module dpd_solver
 
   // Checks
 
-  // The row turnaround is a fixed pipeline of 23 cycles when the root unit
+  // The row turnaround is a fixed pipeline of 24 cycles when the root unit
   // is free as the pivot lands and the sum of row j + 1 waits in its result
   // register as the root completes. Neither Verilator nor read_slang accepts
   // a cycle-range property, so these two conditions are asserted instead.

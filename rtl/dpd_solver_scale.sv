@@ -21,22 +21,40 @@ module dpd_solver_scale #(
   output logic [TAG_WIDTH-1:0]        result_tag
 );
 
-  // Stage valids
+  // One multiplier serves I and then Q, so an issue must never follow an
+  // issue in the next cycle. The solver spaces its issues by two cycles.
+
+  // Stage valids, one per part
   logic operand_valid;
+  logic operand_second;
   logic product_valid;
+  logic product_second;
   logic sum_valid;
+  logic sum_second;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       operand_valid <= 1'b0;
+      operand_second <= 1'b0;
       product_valid <= 1'b0;
+      product_second <= 1'b0;
       sum_valid <= 1'b0;
+      sum_second <= 1'b0;
       result_valid <= 1'b0;
     end else begin
       operand_valid <= issue;
-      product_valid <= operand_valid;
+      operand_second <= operand_valid;
+      product_valid <= operand_valid | operand_second;
+      product_second <= operand_second;
       sum_valid <= product_valid;
-      result_valid <= sum_valid;
+      sum_second <= product_second;
+      result_valid <= sum_valid & sum_second;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(issue && operand_valid));
     end
   end
 
@@ -67,34 +85,28 @@ module dpd_solver_scale #(
     operand_tag <= tag;
   end
 
-  // Partial products of 16-bit factor halves
+  // Partial products of 16-bit factor halves, I first
+  logic signed [40:0] operand_part;
   logic signed [16:0] factor_high;
   logic signed [16:0] factor_low;
-  logic signed [40:0] high_high_i;
-  logic signed [40:0] high_low_i;
-  logic [31:0] low_high_i;
-  logic [31:0] low_low_i;
-  logic signed [40:0] high_high_q;
-  logic signed [40:0] high_low_q;
-  logic [31:0] low_high_q;
-  logic [31:0] low_low_q;
+  logic signed [40:0] high_high;
+  logic signed [40:0] high_low;
+  logic [31:0] low_high;
+  logic [31:0] low_low;
   logic [5:0] product_shift;
   logic product_round;
   logic [1:0] product_width;
   logic [TAG_WIDTH-1:0] product_tag;
 
+  assign operand_part = operand_second ? operand_q : operand_i;
   assign factor_high = signed'({1'b0, operand_factor[31:16]});
   assign factor_low = signed'({1'b0, operand_factor[15:0]});
 
   always_ff @(posedge clk) begin
-    high_high_i <= 41'(signed'(operand_i[40:16]) * factor_high);
-    high_low_i <= 41'(signed'(operand_i[40:16]) * factor_low);
-    low_high_i <= operand_i[15:0] * operand_factor[31:16];
-    low_low_i <= operand_i[15:0] * operand_factor[15:0];
-    high_high_q <= 41'(signed'(operand_q[40:16]) * factor_high);
-    high_low_q <= 41'(signed'(operand_q[40:16]) * factor_low);
-    low_high_q <= operand_q[15:0] * operand_factor[31:16];
-    low_low_q <= operand_q[15:0] * operand_factor[15:0];
+    high_high <= 41'(signed'(operand_part[40:16]) * factor_high);
+    high_low <= 41'(signed'(operand_part[40:16]) * factor_low);
+    low_high <= operand_part[15:0] * operand_factor[31:16];
+    low_low <= operand_part[15:0] * operand_factor[15:0];
     product_shift <= operand_shift;
     product_round <= operand_round;
     product_width <= operand_width;
@@ -103,8 +115,7 @@ module dpd_solver_scale #(
 
   // Sum with the rounding half
   logic signed [72:0] round_half;
-  logic signed [72:0] sum_i;
-  logic signed [72:0] sum_q;
+  logic signed [72:0] sum;
   logic [5:0] sum_shift;
   logic [1:0] sum_width;
   logic [TAG_WIDTH-1:0] sum_tag;
@@ -112,45 +123,38 @@ module dpd_solver_scale #(
   assign round_half = product_round ? (73'sd1 <<< (product_shift - 6'd1)) : 73'sd0;
 
   always_ff @(posedge clk) begin
-    sum_i <= (73'(high_high_i) <<< 32) + (73'(high_low_i) <<< 16) + 73'(signed'({1'b0, low_high_i}) <<< 16)
-             + 73'(signed'({1'b0, low_low_i})) + round_half;
-    sum_q <= (73'(high_high_q) <<< 32) + (73'(high_low_q) <<< 16) + 73'(signed'({1'b0, low_high_q}) <<< 16)
-             + 73'(signed'({1'b0, low_low_q})) + round_half;
+    sum <= (73'(high_high) <<< 32) + (73'(high_low) <<< 16) + 73'(signed'({1'b0, low_high}) <<< 16)
+           + 73'(signed'({1'b0, low_low})) + round_half;
     sum_shift <= product_shift;
     sum_width <= product_width;
     sum_tag <= product_tag;
   end
 
   // Shift and saturate
-  logic signed [72:0] shifted_i;
-  logic signed [72:0] shifted_q;
-  logic signed [33:0] limited_i;
-  logic signed [33:0] limited_q;
-  logic clipped_i;
-  logic clipped_q;
+  logic signed [72:0] shifted;
+  logic signed [33:0] limited;
+  logic clipped;
+  logic clipped_first;
 
-  assign shifted_i = sum_i >>> sum_shift;
-  assign shifted_q = sum_q >>> sum_shift;
+  assign shifted = sum >>> sum_shift;
 
-  dpd_solver_saturate u_saturate_i (
-    .value(shifted_i),
+  dpd_solver_saturate u_saturate (
+    .value(shifted),
     .width(sum_width),
-    .result(limited_i),
-    .clipped(clipped_i)
-  );
-
-  dpd_solver_saturate u_saturate_q (
-    .value(shifted_q),
-    .width(sum_width),
-    .result(limited_q),
-    .clipped(clipped_q)
+    .result(limited),
+    .clipped(clipped)
   );
 
   always_ff @(posedge clk) begin
-    result_i <= limited_i;
-    result_q <= limited_q;
-    result_clipped <= clipped_i | clipped_q;
-    result_tag <= sum_tag;
+    if (sum_valid && !sum_second) begin
+      result_i <= limited;
+      clipped_first <= clipped;
+    end
+    if (sum_valid && sum_second) begin
+      result_q <= limited;
+      result_clipped <= clipped_first | clipped;
+      result_tag <= sum_tag;
+    end
   end
 
 endmodule
