@@ -1,0 +1,98 @@
+# Tranent-DPD build
+
+SHELL := /bin/bash
+PROJECT_DIR := $(CURDIR)
+ifndef FLOW_HOME
+$(error FLOW_HOME must point at OpenROAD-flow-scripts' flow folder)
+endif
+PYTHON ?= python3
+
+# Flow setup
+NUM_CORES := 8
+FLOW_VARIANT ?= base
+FLOW_DIR := $(PROJECT_DIR)/build/flow
+DESIGN_CONFIG := $(PROJECT_DIR)/flow/config.mk
+DESIGN_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join("$(PROJECT_DIR)/" + name for name in json.load(open("design.json"))["files"]))' 2>/dev/null)
+RESULTS := $(FLOW_DIR)/results/asap7/tranent_dpd/$(FLOW_VARIANT)
+REPORTS := $(FLOW_DIR)/reports/asap7/tranent_dpd/$(FLOW_VARIANT)
+LOGS := $(FLOW_DIR)/logs/asap7/tranent_dpd/$(FLOW_VARIANT)
+
+# The platform sets DONT_USE_CELLS itself, so the full list goes on the
+# command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Map to LVT alone, because ABC otherwise takes RVT for most gates. Repair
+# later swaps to SLVT where a path needs it.
+SYNTH_DONT_USE := *_ASAP7_75t_R *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(DESIGN_CONFIG) PROJECT_DIR=$(PROJECT_DIR) \
+  DESIGN_FILES="$(DESIGN_FILES)" WORK_HOME=$(FLOW_DIR) FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
+
+# Stages, each from the saved database of the one before. The RTL changes
+# under a running flow, so only synthesis checks what it depends on.
+.PHONY: synth floorplan place global-place cts route final
+synth:
+	$(ORFS) synth DONT_USE_CELLS="$(DONT_USE) $(SYNTH_DONT_USE)"
+	$(PYTHON) scripts/cell_counts.py --synth $(REPORTS)/synth_stat.txt --out $(REPORTS)/cell_counts.txt
+
+floorplan:
+	$(ORFS) do-floorplan
+
+global-place:
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place:
+	$(ORFS) do-place
+
+cts:
+	$(ORFS) do-cts
+
+route:
+	$(ORFS) do-route
+
+final:
+	$(ORFS) do-finish
+
+# Checks on the placed database
+CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
+GRID_DB ?= $(RESULTS)/2_floorplan.odb
+OPENROAD_PYTHON = openroad -python -no_init -exit
+
+.PHONY: check-floorplan check-logs check-sdc test-checks signoff-early ci-flow
+check-floorplan:
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --db $(CHECK_DB) --config flow/config.mk \
+	  --report $(REPORTS)/check_floorplan.txt
+	$(OPENROAD_PYTHON) scripts/cell_counts.py --db $(CHECK_DB) --out $(REPORTS)/cell_counts.txt
+
+check-logs:
+	$(PYTHON) scripts/check_logs.py $(LOGS)
+
+check-sdc:
+	status=0; for mode in flow func shift; do \
+	  CHECK_DB=$(CHECK_DB) GRID_DB=$(GRID_DB) CHECK_MODE=$$mode openroad -no_init -exit -threads $(NUM_CORES) scripts/check_sdc.tcl \
+	    > $(REPORTS)/check_sdc_$$mode.log 2>&1 || status=1; \
+	  grep "^check_sdc:" $(REPORTS)/check_sdc_$$mode.log | head -40; \
+	done; exit $$status
+	$(PYTHON) scripts/check_logs.py $(REPORTS)/check_sdc_flow.log $(REPORTS)/check_sdc_func.log $(REPORTS)/check_sdc_shift.log
+
+# Show that each check fails on its bad input
+test-checks:
+	$(PYTHON) -m pytest -q tests/test_checks.py
+
+signoff-early:
+	signoff run signoff/tranent_dpd.toml -j $(NUM_CORES) --early $(CHECK_DB) --out build/signoff-early
+
+# CI: synthesis, floorplan and global placement, then the checks
+# CI leaves timing repair to the full flow. The floorplan's repair alone
+# takes 9 minutes at 160,000 cells, so CI only strips the ABC buffers.
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) floorplan FLOW_ARGS="REMOVE_ABC_BUFFERS=1 $(FLOW_ARGS)"
+	$(MAKE) global-place FLOW_ARGS="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 $(FLOW_ARGS)"
+	$(MAKE) check-logs check-sdc check-floorplan test-checks signoff-early
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(FLOW_DIR)/objects/asap7/tranent_dpd/$(FLOW_VARIANT)

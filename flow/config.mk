@@ -1,0 +1,61 @@
+# Tranent-DPD flow settings for OpenROAD-flow-scripts
+
+# Design
+export DESIGN_NAME = tranent_dpd
+export DESIGN_NICKNAME = tranent_dpd
+export PLATFORM = asap7
+export VERILOG_FILES = $(DESIGN_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/tranent_dpd.sdc
+export FLOW_TCL_DIR = $(PROJECT_DIR)/flow/tcl
+
+# Macros
+MACRO_NAMES = fakeram_256x64 fakeram_256x128 fakeregfile_64x64
+MACRO_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+
+# The root and seed tables are 256-entry constant arrays that map to logic
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# Floorplan
+export TARGET_UTILIZATION = 0.52
+export TARGET_ASPECT = 1.6
+export CORE_MARGIN = 2.16
+export MACRO_CHANNEL = 12
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PRE_FLOORPLAN_TCL = $(FLOW_TCL_DIR)/outline.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_TCL_DIR)/macros.tcl
+export PDN_TCL = $(FLOW_TCL_DIR)/pdn.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_TCL_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL_DIR)/connect.tcl
+export POST_RESIZE_TCL = $(FLOW_TCL_DIR)/connect.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M1
+export MAX_ROUTING_LAYER = M7
+
+# Reports
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,27 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN tranent_dpd ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 104000 64800 ) ;
+ROW ROW_0 asap7sc7p5t 2160 2160 N DO 1800 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 2160 62370 FS DO 1800 BY 1 STEP 54 0 ;
+COMPONENTS 2 ;
+    - u_ref_ram_0.u_macro fakeram_256x64 + FIXED ( 10000 10000 ) N ;
+    - u_ref_ram_1.u_macro fakeram_256x64 + FIXED ( 20000 12000 ) N ;
+END COMPONENTS
+PINS 2 ;
+    - ref_data[0] + NET ref_data[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 0 ) ( 12 200 )
+        + PLACED ( 50000 100 ) N ;
+    - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 0 ) ( 12 200 )
+        + PLACED ( 50000 64700 ) N ;
+END PINS
+NETS 2 ;
+    - ref_data[0] ( PIN ref_data[0] ) + USE SIGNAL ;
+    - scan_out[0] ( PIN scan_out[0] ) + USE SIGNAL ;
+END NETS
+END DESIGN
