@@ -96,3 +96,14 @@ ci-flow:
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(FLOW_DIR)/objects/asap7/tranent_dpd/$(FLOW_VARIANT)
+
+# Model tests and the sign-off tool's function checks
+.PHONY: ci model-tests signoff-function
+model-tests:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+signoff-function:
+	signoff run signoff/tranent_dpd.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff-function
+
+# The README's test command
+ci: model-tests signoff-function ci-flow

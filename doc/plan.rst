@@ -122,7 +122,8 @@ reset or none.
      - 2
    * - ``ring_reset_core``
      - ``ring_reset``, synchronized on ``clk_core``
-     - 2
+     - 2, and 2 more back on ``clk_ring`` in the ring node, so that the node
+       answers busy until the register file has left the ring reset
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -437,8 +438,12 @@ Row ``j`` of ``L`` is copied into the broadcast register as it is written,
 so that each MAC reads one factor-bank word a cycle.
 
 The row turnaround is the time from the last accumulate of ``pivot_j`` to
-the write-back of ``L[j+1][j]``, through the normalization, the root and the
-scale. It is at most 16 cycles.
+the write-back of ``L[j+1][j]``, through the root and the scale. The
+requirement is at most 16 cycles. The RTL takes 24: 4 for the MAC, 1 to
+capture the sum, 12 for the root, 1 to issue, 5 for the scale path and 1 to
+write. The two Newton iterations are five dependent 32-bit multiplies of
+two stages each, so the root alone needs 10 or more. The turnaround is an
+open item. The cycle budget below already counts the longer turnaround.
 
 Cycle budget per chain at three lanes
 -------------------------------------
@@ -452,33 +457,51 @@ coefficient accepted, and 2.2 ms for a 64-chain sweep.
 
    * - Step
      - Work
-     - Cycles
+     - Planned
+     - Measured
    * - Capture
      - 1,024 reference samples at 2 cycles each
      - 2,048
+     - 2,048
    * - Delay search
-     - 2 halves x 6 passes x (128 rows + 8 fill), peak and fraction
+     - 2 halves x 6 passes x (128 rows + 1 fill), peak and fraction
      - 1,750
+     - 1,602
    * - Farrow and terms
-     - 2 halves x (512 samples + 10 fill)
+     - 2 halves x 512 samples, one pipeline fill
      - 1,044
+     - 1,047
    * - Normal equations
-     - 51 passes x (488 rows + 8 fill)
+     - 51 passes x (488 rows + 3 fill)
      - 25,296
+     - 25,041
    * - Solution
-     - roots, normalization, 16 columns, back substitution, scaling
+     - 16 columns, back substitution, scaling
      - 1,500
+     - 1,462
    * - Output
      - 16 words on ``clk_smp``
      - 40
+     -
    * - Chain latency
      -
      - about 31,700
+     - 31,568
 
-The next chain is captured into the other bank while the current one is
-processed, so the chain period is the latency less the capture, about
-29,650 cycles. A sweep then takes about 31,700 + 63 x 29,650 cycles, or
-1.93 ms.
+The measured figures come from unit testbenches of each step and, for the
+chain latency, from ``FIGURE chain_cycles`` of the testbench run
+``test=workload``. The next chain is captured into the other bank while the
+current one is processed, so the chain period is the latency less the
+capture and the wait for the next chain's samples. The same run measures
+29,206 cycles (``FIGURE period_cycles``), so a sweep takes
+(31,568 + 63 x 29,206) x 1.0173 ns, or 1.90 ms.
+
+The delay search uses 128 rows of each half to stay inside the cycle
+budget. On the workload's wideband signals its fraction is off by 0.035
+samples RMS and 0.146 at worst, which limits the fit to -36 to -56 dB where
+the exact delay gives about -65 dB. Rows 8 to 247 would cut the error to a
+third at a cost of about 1,340 cycles a chain, which the budget does not
+hold. This is a known limit of the design.
 
 Memories
 --------
@@ -646,7 +669,8 @@ reader in the cycle after the address edge, with no logic in front.
      - ``terms_start``, ``terms_done``; writes the basis words; streams rows
        on ``pass_start``: ``row_valid``, ``row_last``,
        ``row_terms[511:0]`` (term ``i`` in bits ``32i+31:32i``),
-       ``row_obs[31:0]`` (raw ``y[m]``), 488 rows without gaps
+       ``row_obs[31:0]`` (raw ``y[m]``), 488 rows without gaps; ``row_terms``
+       and ``row_obs`` are valid only with ``row_valid``
    * - ``dpd_mac_lane``
      - ``clk_core``
      - solver
