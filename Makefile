@@ -107,3 +107,10 @@ signoff-function:
 
 # The README's test command
 ci: model-tests signoff-function ci-flow
+
+# Layout picture of the placed design
+IMAGE_DB ?= $(RESULTS)/3_place.odb
+.PHONY: image
+image:
+	IMAGE_DB=$(IMAGE_DB) IMAGE_DEF=$(REPORTS)/image.def openroad -no_splash -exit scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_image.py $(REPORTS)/image.def doc/images/placement.png 640

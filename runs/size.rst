@@ -73,8 +73,8 @@ testbench under ``signoff``.
      - 16,386
    * - ``synth-2``
      - after
-     - see the run table
-     -
+     - 123,778
+     - 15,295
 
 What is still open
 ------------------

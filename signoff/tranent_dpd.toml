@@ -94,3 +94,9 @@ reason = "held command word and read data, steady while the request or acknowled
 scheme = "synchroniser"
 from = ["u_clocking.core_reset", "u_clocking.ring_reset", "u_clocking.ring_reset_core"]
 reason = "each domain's reset carried into the other clock by a two-stage synchronizer"
+
+# Scan chains are stitched after placement; until then scan_en stays low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+reason = "scan chains are stitched into the placed database by the project's own script, so the scan ports are unconnected in the RTL and scan_en only reaches the clock gates' test enables"

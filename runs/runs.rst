@@ -1,0 +1,62 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. WNS and TNS
+are setup slack at SS from the flow's own report at the stage reached
+(ideal clocks before the tree), hold is at FF, and area is the standard
+cell area without the macros. A dash means the stage did not measure it.
+Records of the runs that decided something are in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - ``synth-1``
+     - ``1d1f42b``
+     - synthesis, ``LANES`` = 3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 161,209
+     - ``size.rst``
+   * - ``synth-lanes4``
+     - ``1d1f42b``
+     - synthesis, ``LANES`` = 4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 177,297
+     - ``size.rst``
+   * - ``gp-1``
+     - ``1d1f42b``
+     - global placement
+     - -525 (-375 after repair)
+     - -
+     - -
+     - -
+     - -
+     - 168,846 placed, 7,300 taps
+     - ``size.rst``
+   * - ``synth-2``
+     - ``9efa671``
+     - synthesis, ``LANES`` = 3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 123,778 (15,295 flops)
+     - ``size.rst``
