@@ -60,3 +60,13 @@ Records of the runs that decided something are in this folder.
      - -
      - 123,778 (15,295 flops)
      - ``size.rst``
+   * - ``place-1``
+     - ``9efa671``
+     - detailed placement
+     - -557.8
+     - -455.7
+     - -19.5
+     - -
+     - -
+     - 131,283 placed, 6,030 taps; 15,864 um2 of cells at synthesis
+     - ``place-1.rst``

@@ -31,6 +31,7 @@ print(f"layout_image: reading {def_path}", flush=True)
 view = lay.LayoutView()
 view.load_layout(def_path, options, True)
 view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
+view.add_missing_layers()
 view.max_hier()
 die = view.active_cellview().cell.dbbox()
 height = int(width * die.height() / die.width()) + 1
