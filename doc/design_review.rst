@@ -216,3 +216,37 @@ Changes to the plan
      - design
      - search cycle count
      - ``test=lags``
+
+Known weaknesses
+----------------
+
+These were found by the tests, the runs or by reading the design, and are
+not fixed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Weakness
+     - Status
+   * - The design has about 131,000 placed instances against the planned
+       50,000.
+     - open; ``runs/size.rst`` gives the structures that need an
+       architecture change
+   * - The row turnaround is 24 cycles against the required 16.
+     - open; see DR-11
+   * - Setup at SS misses by 558 ps after placement.
+     - open; ``runs/place-1.rst``
+   * - The delay search's fraction, from 128 rows, limits the fit on wideband
+       signals to -36 to -56 dB where the exact delay gives about -65 dB.
+     - open; more rows do not fit the cycle budget
+   * - The mutant check catches 24 of 30 mutants over all modules (bar 85%).
+     - open; ``runs/mutants.rst``, and listed in ``signoff/pending``
+   * - The assertion ``a_ref_word_held`` in ``dpd_capture_ctrl`` fires before
+       the first reset when the RTL starts from random register values,
+       because it is disabled only by the synchronized reset.
+     - open; the bench runs from the tool's start state pass
+   * - Yosys dropped the flops of an unpacked array written in a generate
+       loop on a gated clock, while Verilator simulated it correctly. The
+       solver no longer uses that form; other units were not checked for it.
+     - open; the gate-level simulation of the sign-off tool will show it

@@ -307,7 +307,8 @@ A write is handed to the register file after byte 6, as a held word.
 Reads
 ~~~~~
 
-A read is handed over at byte 2. Its data returns in bytes 3 to 6 of the
+A read is handed over at byte 2, and it is executed even if its frame is
+cut short later. A read has no effect in the block. Its data returns in bytes 3 to 6 of the
 next read frame to this node: the node replaces those bytes with the data
 of the previous completed read, which it copies into its output register
 when it decodes the command byte, so a returned word is never torn. The
@@ -331,8 +332,10 @@ A command crosses to ``clk_core`` by a return-to-zero request and
 acknowledge: the node holds the word and raises the request, the register
 file executes the command once and raises the acknowledge with the read
 data, the node takes the data and lowers the request, and the register file
-lowers the acknowledge. A transfer takes about five ``clk_ring`` cycles, so
-a frame of seven bytes never waits for the previous one in steady state.
+lowers the acknowledge. A transfer takes about seven ``clk_ring`` cycles, so
+back-to-back writes or back-to-back reads never find both held words full.
+A read right behind a write can find its predecessor read not yet
+completed and is then answered busy.
 
 Registers
 ---------
@@ -465,8 +468,8 @@ Where requests meet
      - takes effect when the next chain is chosen; the chain in progress
        finishes
    * - A ring write to ``LOADING`` during a sweep
-     - takes effect at the next chain whose normalization starts after the
-       write
+     - takes effect at the next chain whose solution starts after the write
+       (about 2,700 cycles after that chain's capture ends)
    * - ``ENABLE`` cleared during a sweep
      - the chain in progress finishes, its coefficients are sent, and no
        new capture starts
