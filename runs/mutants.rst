@@ -9,7 +9,13 @@ its bar of 70%. The tool's lines::
    FAIL  mutants      1 of 2 items passed, 345 s
            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
 
-An earlier run on commit ``1d1f42b`` (``mutants-1``) caught 25 of 30.
+An earlier run on commit ``1d1f42b`` (``mutants-1``) caught 25 of 30. The
+CI run of the same commit with ``scan_en`` held at 0 by ``[[inserted]]``
+(``mutants-3``) set mutant 5 aside and caught 25 of 30 (83%)::
+
+   OPEN  mutants      1 of 2 items passed, 288 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved
+           equivalent, 1 set aside)
 
 Survivors
 ---------
@@ -35,9 +41,10 @@ Survivors
        reset is never captured
    * - 25, 30
      - the back-substitution readiness term ``gen_ready`` in ``dpd_solver``
-     - no run reaches a cycle where the term decides; the likely reason,
-       not proved, is that the fixed schedule always leaves the result in
-       place before it is read
+     - the term lets a back-substitution step start in the cycle its
+       operand arrives from the scale path; without it the step waits one
+       cycle, which changes the cycle count and not the coefficients, and
+       no run checks the exact count
    * - 29
      - bit 5 of the scale path's sum stuck at 1
      - no case makes bit 5 reach a result; the likely reason, not measured,
