@@ -10,7 +10,7 @@ its bar of 70%. The tool's lines::
            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
 
 An earlier run on commit ``1d1f42b`` (``mutants-1``) caught 25 of 30. The
-CI run of the same commit with ``scan_en`` held at 0 by ``[[inserted]]``
+CI run of commit ``172775e`` (the same RTL) with ``scan_en`` held at 0 by ``[[inserted]]``
 (``mutants-3``) set mutant 5 aside and caught 25 of 30 (83%)::
 
    OPEN  mutants      1 of 2 items passed, 288 s
