@@ -399,6 +399,7 @@ module dpd_delay_search #(
   logic              step2_valid;
   logic signed [49:0] den_partial;
   logic signed [48:0] num_up;
+  logic [47:0]       num_down;
   logic [48:0]       den;
   logic [47:0]       num_magnitude;
   logic              num_negative;
@@ -409,13 +410,14 @@ module dpd_delay_search #(
     if (track_done) begin
       den_partial <= $signed({1'b0, peak, 1'b0}) - $signed({2'b00, peak_below});
       num_up <= $signed({1'b0, peak_above}) - $signed({1'b0, peak_below});
+      num_down <= peak_below - peak_above;
       edge_fail <= peak_lag == 5'd0 || peak_lag == 5'(LAG_LAST);
       peak_lag_signed <= 6'(peak_lag) - 6'sd1;
     end
     if (step1_valid) begin
       den <= 49'(den_partial - $signed({2'b00, peak_above}));
       num_negative <= num_up[48];
-      num_magnitude <= 48'(num_up[48] ? -num_up : num_up);
+      num_magnitude <= num_up[48] ? num_down : num_up[47:0];
     end
   end
 
@@ -431,16 +433,29 @@ module dpd_delay_search #(
   logic        den_zero;
   logic        fraction_done;
   logic [51:0] shifted;
-  logic [51:0] addend;
+  logic [51:0] divisor;
+  logic [51:0] divisor_inverted;
+  logic [26:0] low_add;
+  logic [26:0] low_subtract;
+  logic [25:0] high_add;
+  logic [25:0] high_subtract;
   logic [26:0] low_sum;
   logic [25:0] low_part;
   logic        low_carry;
   logic [25:0] high_part;
 
   assign shifted = {remainder[50:0], 1'b0};
-  assign addend = remainder[51] ? {2'b00, den, 1'b0} : ~{2'b00, den, 1'b0};
-  assign low_sum = 27'(shifted[25:0]) + 27'(addend[25:0]) + 27'(!remainder[51]);
-  assign high_part = shifted[51:26] + addend[51:26] + 26'(low_carry);
+  assign divisor = {2'b00, den, 1'b0};
+  assign divisor_inverted = ~divisor;
+
+  // Form the add and the subtract side by side and pick one by the
+  // remainder sign afterwards, to keep the sign's fan-out off the carry path
+  assign low_add = 27'(shifted[25:0]) + 27'(divisor[25:0]);
+  assign low_subtract = 27'(shifted[25:0]) + 27'(divisor_inverted[25:0]) + 27'd1;
+  assign low_sum = remainder[51] ? low_add : low_subtract;
+  assign high_add = shifted[51:26] + divisor[51:26] + 26'(low_carry);
+  assign high_subtract = shifted[51:26] + divisor_inverted[51:26] + 26'(low_carry);
+  assign high_part = remainder[51] ? high_add : high_subtract;
 
   always_ff @(posedge gated_clk) begin
     if (step2_valid) begin

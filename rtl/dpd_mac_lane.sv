@@ -75,12 +75,70 @@ module dpd_mac_lane (
     b_difference <= 17'(signed'(op_b[15:0])) - 17'(signed'(op_b[31:16]));
   end
 
+  // Product of a 16-bit and a 17-bit signed value in carry-save form,
+  // returned as {sum, carry}. The sign row of the 16-bit multiplier is
+  // added inverted with its own +1 row. Each step takes three rows from the
+  // head of the list and appends two.
+  function automatic logic [65:0] carry_save(logic signed [15:0] multiplier, logic signed [16:0] multiplicand);
+    logic [32:0] rows [47];
+    for (int index = 0; index < 15; index++) begin
+      rows[index] = multiplier[index] ? (33'(multiplicand) << index) : 33'd0;
+    end
+    rows[15] = multiplier[15] ? ~(33'(multiplicand) << 15) : 33'd0;
+    rows[16] = 33'(multiplier[15]);
+    for (int index = 0; index < 15; index++) begin
+      rows[17 + 2 * index] = rows[3 * index] ^ rows[3 * index + 1] ^ rows[3 * index + 2];
+      rows[18 + 2 * index] = ((rows[3 * index] & rows[3 * index + 1])
+                             | (rows[3 * index] & rows[3 * index + 2])
+                             | (rows[3 * index + 1] & rows[3 * index + 2])) << 1;
+    end
+    return {rows[45], rows[46]};
+  endfunction
+
   // Partial products: real = b_i*(a_i + a_q) + a_q*(b_q - b_i),
-  // imaginary = a_i*(b_i + b_q) - b_i*(a_i + a_q)
+  // imaginary = a_i*(b_i + b_q) - b_i*(a_i + a_q). Both parts leave the
+  // product stage in carry-save form. The shared product enters the
+  // imaginary part inverted, and its two +1 corrections fill the free low
+  // bits of the carry rows.
   logic product_clk;
-  logic signed [32:0] product_shared;
-  logic signed [32:0] product_real;
-  logic signed [32:0] product_imag;
+  logic [65:0] shared;
+  logic [65:0] real_rows;
+  logic [65:0] imag_rows;
+  logic [32:0] real_sum;
+  logic [32:0] real_carry;
+  logic [32:0] imag_sum;
+  logic [32:0] imag_carry;
+  logic [32:0] real_sum_next;
+  logic [32:0] real_carry_next;
+  logic [32:0] imag_sum_next;
+  logic [32:0] imag_carry_next;
+  logic [32:0] real_partial_sum;
+  logic [32:0] real_partial_carry;
+  logic [32:0] imag_partial_sum;
+  logic [32:0] imag_partial_carry;
+  logic [32:0] shared_sum_inverted;
+  logic [32:0] shared_carry_inverted;
+
+  assign shared = carry_save(b_i, a_sum);
+  assign real_rows = carry_save(a_q, b_difference);
+  assign imag_rows = carry_save(a_i, b_sum);
+  assign shared_sum_inverted = ~shared[65:33];
+  assign shared_carry_inverted = ~shared[32:0];
+
+  // Add the shared product into each part
+  assign real_partial_sum = shared[65:33] ^ shared[32:0] ^ real_rows[65:33];
+  assign real_partial_carry = 33'(((shared[65:33] & shared[32:0]) | (shared[65:33] & real_rows[65:33])
+                                  | (shared[32:0] & real_rows[65:33])) << 1);
+  assign real_sum_next = real_partial_sum ^ real_partial_carry ^ real_rows[32:0];
+  assign real_carry_next = 33'(((real_partial_sum & real_partial_carry) | (real_partial_sum & real_rows[32:0])
+                               | (real_partial_carry & real_rows[32:0])) << 1);
+  assign imag_partial_sum = shared_sum_inverted ^ shared_carry_inverted ^ imag_rows[65:33];
+  assign imag_partial_carry = 33'(((shared_sum_inverted & shared_carry_inverted)
+                                  | (shared_sum_inverted & imag_rows[65:33])
+                                  | (shared_carry_inverted & imag_rows[65:33])) << 1) | 33'd1;
+  assign imag_sum_next = imag_partial_sum ^ imag_partial_carry ^ imag_rows[32:0];
+  assign imag_carry_next = 33'(((imag_partial_sum & imag_partial_carry) | (imag_partial_sum & imag_rows[32:0])
+                               | (imag_partial_carry & imag_rows[32:0])) << 1) | 33'd1;
 
   dpd_clock_gate u_product_gate (
     .clk(clk),
@@ -90,9 +148,10 @@ module dpd_mac_lane (
   );
 
   always_ff @(posedge product_clk) begin
-    product_shared <= 33'(b_i * a_sum);
-    product_real <= 33'(a_q * b_difference);
-    product_imag <= 33'(a_i * b_sum);
+    real_sum <= real_sum_next;
+    real_carry <= real_carry_next;
+    imag_sum <= imag_sum_next;
+    imag_carry <= imag_carry_next;
   end
 
   // Combine parts of conj(a) * b
@@ -102,8 +161,8 @@ module dpd_mac_lane (
   logic signed [32:0] real_part;
   logic signed [32:0] imag_part;
 
-  assign real_part = product_shared + product_real;
-  assign imag_part = product_imag - product_shared;
+  assign real_part = signed'(real_sum + real_carry);
+  assign imag_part = signed'(imag_sum + imag_carry);
 
   dpd_clock_gate u_sum_gate (
     .clk(clk),
@@ -124,13 +183,17 @@ module dpd_mac_lane (
 
   // Saturating accumulate
   logic acc_clk;
+  logic signed [39:0] acc_kept_i;
+  logic signed [39:0] acc_kept_q;
   logic signed [40:0] next_i;
   logic signed [40:0] next_q;
   logic overflow_i;
   logic overflow_q;
 
-  assign next_i = sum_clear ? 41'(sum_i) : 41'($signed(acc_i)) + 41'(sum_i);
-  assign next_q = sum_clear ? 41'(sum_q) : 41'($signed(acc_q)) + 41'(sum_q);
+  assign acc_kept_i = sum_clear ? 40'sd0 : $signed(acc_i);
+  assign acc_kept_q = sum_clear ? 40'sd0 : $signed(acc_q);
+  assign next_i = 41'(acc_kept_i) + 41'(sum_i);
+  assign next_q = 41'(acc_kept_q) + 41'(sum_q);
   assign overflow_i = next_i[40] ^ next_i[39];
   assign overflow_q = next_q[40] ^ next_q[39];
 
@@ -141,15 +204,17 @@ module dpd_mac_lane (
     .gated_clk(acc_clk)
   );
 
-  // Clamp toward the sign of the exact sum
+  // Clamp toward the sign of the exact sum. An add can only overflow when
+  // both inputs have the sign of sum, so the limit is taken from that sign
+  // to keep the adder off the limit's path.
   always_ff @(posedge acc_clk) begin
     if (overflow_i) begin
-      acc_i <= {next_i[40], {39{~next_i[40]}}};
+      acc_i <= {sum_i[32], {39{~sum_i[32]}}};
     end else begin
       acc_i <= next_i[39:0];
     end
     if (overflow_q) begin
-      acc_q <= {next_q[40], {39{~next_q[40]}}};
+      acc_q <= {sum_q[32], {39{~sum_q[32]}}};
     end else begin
       acc_q <= next_q[39:0];
     end

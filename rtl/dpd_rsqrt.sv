@@ -34,11 +34,25 @@ module dpd_rsqrt
   logic [71:0] widened;
   logic [31:0] shifted;
 
+  logic [39:0] leading;
+
+  // Find the leading one as a one-hot word, then encode each bit of its
+  // index with a balanced OR rather than a 40-deep priority chain
   always_comb begin
-    lead = 6'd0;
     for (int bit_index = 0; bit_index < 40; bit_index++) begin
-      if (value[bit_index]) lead = 6'(bit_index);
+      leading[bit_index] = value[bit_index] && ((value >> (bit_index + 1)) == 40'd0);
     end
+  end
+
+  for (genvar lead_bit = 0; lead_bit < 6; lead_bit++) begin : encode
+    logic [39:0] positions;
+
+    for (genvar bit_index = 0; bit_index < 40; bit_index++) begin : positions_bits
+      localparam logic [5:0] POSITION = 6'(bit_index);
+      assign positions[bit_index] = leading[bit_index] & POSITION[lead_bit];
+    end
+
+    assign lead[lead_bit] = |positions;
   end
 
   assign shift = 7'(signed'({1'b0, lead})) - 7'sd30 - 7'(lead[0]);
@@ -87,34 +101,45 @@ module dpd_rsqrt
   mode_t operand_mode;
   logic [31:0] stage_a;
   mode_t stage_mode;
-  logic [31:0] product_00;
-  logic [31:0] product_01;
-  logic [31:0] product_10;
-  logic [31:0] product_11;
-  logic [63:0] full_product;
+  logic [63:0] rows [92];
+  logic [63:0] product_sum;
+  logic [63:0] product_carry;
+  logic [33:0] product_top;
   logic [31:0] newton_sum;
   logic [31:0] multiply_result;
 
-  // Split 32x32 products over two stages
+  // Reduce the partial products to carry-save form in the first stage so
+  // that the second stage needs only one carry-propagate add. Each step
+  // takes three rows from the head of the list and appends two.
+  always_comb begin
+    for (int index = 0; index < 32; index++) begin
+      rows[index] = operand_b[index] ? (64'(operand_a) << index) : 64'd0;
+    end
+    for (int index = 0; index < 30; index++) begin
+      rows[32 + 2 * index] = rows[3 * index] ^ rows[3 * index + 1] ^ rows[3 * index + 2];
+      rows[33 + 2 * index] = ((rows[3 * index] & rows[3 * index + 1])
+                             | (rows[3 * index] & rows[3 * index + 2])
+                             | (rows[3 * index + 1] & rows[3 * index + 2])) << 1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    product_00 <= operand_a[15:0] * operand_b[15:0];
-    product_01 <= operand_a[15:0] * operand_b[31:16];
-    product_10 <= operand_a[31:16] * operand_b[15:0];
-    product_11 <= operand_a[31:16] * operand_b[31:16];
+    product_sum <= rows[90];
+    product_carry <= rows[91];
     stage_a <= operand_a;
     stage_mode <= operand_mode;
   end
 
-  assign full_product = {product_11, product_00} + {16'd0, product_01, 16'd0} + {16'd0, product_10, 16'd0};
+  assign product_top = 34'((product_sum + product_carry) >> 30);
 
   // R * (3 * 2^30 - p) taken as 3 * 2^30 * R - R * p
-  assign newton_sum = 32'(({1'b0, stage_a, 31'd0} + {2'b0, stage_a, 30'd0} - full_product) >> 31);
+  assign newton_sum = 32'(({1'b0, stage_a, 31'd0} + {2'b0, stage_a, 30'd0} - product_sum - product_carry) >> 31);
 
   always_comb begin
     case (stage_mode)
-      MODE_SQUARE: multiply_result = full_product[61:30];
+      MODE_SQUARE: multiply_result = product_top[31:0];
       MODE_NEWTON: multiply_result = newton_sum;
-      default: multiply_result = full_product[63:32];
+      default: multiply_result = product_top[33:2];
     endcase
   end
 

@@ -1038,7 +1038,8 @@ module dpd_solver
   logic [4:0] result_row [LANES];
   logic [4:0] result_column [LANES];
   logic [5:0] result_address [LANES];
-  logic [61:0] back_word;
+  logic signed [42:0] back_target_i;
+  logic signed [42:0] back_target_q;
   logic [LANES-1:0] back_mask;
   logic signed [42:0] back_sum_i;
   logic signed [42:0] back_sum_q;
@@ -1060,8 +1061,11 @@ module dpd_solver
     .gated_clk(back_word_clk)
   );
 
+  // Keep z[k] >> 10 rather than the word, to take the negation off the
+  // back-substitution add
   always_ff @(posedge back_word_clk) begin
-    back_word <= broadcast_word;
+    back_target_i <= 43'(signed'(broadcast_word[61:31]) >>> 10);
+    back_target_q <= 43'((-42'(signed'(broadcast_word[30:0]))) >>> 10);
   end
 
   // Each lane holds its sum in a result register and one spare, so that a
@@ -1137,10 +1141,8 @@ module dpd_solver
     back_sum_q = '0;
     residual_sum = '0;
     for (int l = 0; l < LANES; l++) begin
-      if (back_mask[l]) begin
-        back_sum_i = back_sum_i + 43'(signed'(acc_i[l]));
-        back_sum_q = back_sum_q + 43'(signed'(acc_q[l]));
-      end
+      back_sum_i = back_sum_i + (back_mask[l] ? 43'(signed'(acc_i[l])) : 43'sd0);
+      back_sum_q = back_sum_q + (back_mask[l] ? 43'(signed'(acc_q[l])) : 43'sd0);
       if (l < 3) residual_sum = residual_sum + 43'(signed'(acc_i[l]));
     end
   end
@@ -1536,8 +1538,8 @@ module dpd_solver
   end
 
   always_ff @(posedge back_clk) begin
-    back_value_i <= 41'(43'(signed'(back_word[61:31]) >>> 10) - back_sum_i);
-    back_value_q <= 41'(43'((-42'(signed'(back_word[30:0]))) >>> 10) - back_sum_q);
+    back_value_i <= 41'(back_target_i - back_sum_i);
+    back_value_q <= 41'(back_target_q - back_sum_q);
     back_index <= capture_column;
   end
 

@@ -85,46 +85,52 @@ module dpd_solver_scale #(
     operand_tag <= tag;
   end
 
-  // Partial products of 16-bit factor halves, I first
+  // Carry-save product, I first
   logic signed [40:0] operand_part;
-  logic signed [16:0] factor_high;
-  logic signed [16:0] factor_low;
-  logic signed [40:0] high_high;
-  logic signed [40:0] high_low;
-  logic [31:0] low_high;
-  logic [31:0] low_low;
+  logic [72:0] round_half;
+  logic [72:0] rows [95];
+  logic [72:0] product_sum;
+  logic [72:0] product_carry;
   logic [5:0] product_shift;
-  logic product_round;
   logic [1:0] product_width;
   logic [TAG_WIDTH-1:0] product_tag;
 
   assign operand_part = operand_second ? operand_q : operand_i;
-  assign factor_high = signed'({1'b0, operand_factor[31:16]});
-  assign factor_low = signed'({1'b0, operand_factor[15:0]});
+
+  assign round_half = operand_round ? (73'd1 << (operand_shift - 6'd1)) : 73'd0;
+
+  // Reduce the partial products and the rounding half to two rows before
+  // the register so that the sum stage needs only one carry-propagate add.
+  // Each step takes three rows from the head of the list and appends two.
+  always_comb begin
+    for (int index = 0; index < 32; index++) begin
+      rows[index] = operand_factor[index] ? (73'(operand_part) << index) : 73'd0;
+    end
+    rows[32] = round_half;
+    for (int index = 0; index < 31; index++) begin
+      rows[33 + 2 * index] = rows[3 * index] ^ rows[3 * index + 1] ^ rows[3 * index + 2];
+      rows[34 + 2 * index] = ((rows[3 * index] & rows[3 * index + 1])
+                             | (rows[3 * index] & rows[3 * index + 2])
+                             | (rows[3 * index + 1] & rows[3 * index + 2])) << 1;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    high_high <= 41'(signed'(operand_part[40:16]) * factor_high);
-    high_low <= 41'(signed'(operand_part[40:16]) * factor_low);
-    low_high <= operand_part[15:0] * operand_factor[31:16];
-    low_low <= operand_part[15:0] * operand_factor[15:0];
+    product_sum <= rows[93];
+    product_carry <= rows[94];
     product_shift <= operand_shift;
-    product_round <= operand_round;
     product_width <= operand_width;
     product_tag <= operand_tag;
   end
 
-  // Sum with the rounding half
-  logic signed [72:0] round_half;
+  // Resolve the sum
   logic signed [72:0] sum;
   logic [5:0] sum_shift;
   logic [1:0] sum_width;
   logic [TAG_WIDTH-1:0] sum_tag;
 
-  assign round_half = product_round ? (73'sd1 <<< (product_shift - 6'd1)) : 73'sd0;
-
   always_ff @(posedge clk) begin
-    sum <= (73'(high_high) <<< 32) + (73'(high_low) <<< 16) + 73'(signed'({1'b0, low_high}) <<< 16)
-           + 73'(signed'({1'b0, low_low})) + round_half;
+    sum <= signed'(product_sum + product_carry);
     sum_shift <= product_shift;
     sum_width <= product_width;
     sum_tag <= product_tag;
