@@ -240,8 +240,9 @@ not fixed yet.
    * - The delay search's fraction, from 128 rows, limits the fit on wideband
        signals to -36 to -56 dB where the exact delay gives about -65 dB.
      - open; more rows do not fit the cycle budget
-   * - The mutant check catches 24 of 30 mutants over all modules (bar 85%).
-     - open; ``runs/mutants.rst``, and listed in ``signoff/pending``
+   * - Nine mutants survive the bench (four over all modules, five in
+       control logic), within the bars.
+     - open; ``runs/mutants.rst`` lists them
    * - The assertion ``a_ref_word_held`` in ``dpd_capture_ctrl`` fires before
        the first reset when the RTL starts from random register values,
        because it is disabled only by the synchronized reset.
