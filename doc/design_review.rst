@@ -229,13 +229,13 @@ not fixed yet.
 
    * - Weakness
      - Status
-   * - The design has about 131,000 placed instances against the planned
+   * - The design has about 132,000 placed instances against the planned
        50,000.
      - open; ``runs/size.rst`` gives the structures that need an
        architecture change
    * - The row turnaround is 24 cycles against the required 16.
      - open; see DR-11
-   * - Setup at SS misses by 558 ps after placement.
+   * - Setup at SS misses by 505 ps after placement (``place-2``).
      - open; ``runs/place-1.rst``
    * - The delay search's fraction, from 128 rows, limits the fit on wideband
        signals to -36 to -56 dB where the exact delay gives about -65 dB.

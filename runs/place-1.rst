@@ -69,3 +69,47 @@ Not checked
 
 Clock trees, routing, scan and the hold fixing that they need were not run.
 The placed figures rest on the typical-only SRAM views and are estimates.
+
+Second placement
+----------------
+
+Run ``place-2`` repeated the same steps on commit ``9bc46c0``, whose RTL
+builds the root, scale and lane products as carry-save trees and balances
+the root's leading-one logic. Timing repair at the floorplan then reached
+about -60 ps where ``place-1`` had -312 ps, and TNS after placement fell
+from -455.7 ns to -158.9 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``place-1``
+     - ``place-2``
+   * - Synthesized cells
+     - 123,765
+     - 124,460
+   * - Placed instances
+     - 131,283
+     - 132,006
+   * - Setup WNS at SS (ps)
+     - -557.8
+     - -504.7
+   * - Setup TNS at SS (ns)
+     - -455.7
+     - -158.9
+   * - Hold WNS at FF (ps)
+     - -19.5
+     - -19.5
+
+The worst path of ``place-2`` is still the buffer chain on
+``search_active``: fifteen ``BUFx2`` cells in series take 1,206 ps of the
+1,484 ps, and the logic after them takes 278 ps::
+
+   u_delay_search.search_active$_SDFFE_PP0P_/QN   87.2   87.2
+   _118803_/Y (BUFx2_ASAP7_75t_L)    10 loads    71.8  214.7
+   ...
+   _118816_/Y (BUFx2_ASAP7_75t_L)    10 loads    86.1 1206.1
+   u_solver.lanes[0].u_lane.a_sum[15]$_DFF_P_/D        1483.9   -504.7 (VIOLATED)
+
+The first fix of the list above, a registered copy of the select in each
+lane and tree buffering of high-fanout nets, is therefore the next step.

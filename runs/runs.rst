@@ -70,3 +70,13 @@ Records of the runs that decided something are in this folder.
      - -
      - 131,283 placed, 6,030 taps; 15,864 um2 of cells at synthesis
      - ``place-1.rst``
+   * - ``place-2``
+     - ``9bc46c0``
+     - detailed placement
+     - -504.7
+     - -158.9
+     - -19.5
+     - -
+     - -
+     - 132,006 placed, 6,050 taps; 15,999 um2 of cells at synthesis
+     - ``place-1.rst``
