@@ -81,7 +81,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers. The
-# helper ships with the sign-off tool, so it is found beside its command.
+# script ships with the sign-off tool, so it is found beside its command.
 set signoff_bin [auto_execok signoff]
 while {[file type $signoff_bin] eq "link"} {
   set signoff_bin [file join [file dirname $signoff_bin] [file readlink $signoff_bin]]
