@@ -605,6 +605,12 @@ divider control are clocked from the root branch, beside the dividers, so
 that they do not launch from a late leaf. SRAM clock pins join the register
 trees. ``clk_ring`` has a small tree in the west with its own scan mux.
 
+The seven root-branch registers (``smp_divider_q``, ``obs_divider_q``,
+``div_sync_q``, ``phase`` and ``sync_phase`` in ``u_clocking``) are held to
+the insertion limit but are not counted in the ``clk_core`` skew, which is
+taken over the sinks of the tree. Their paths to and from the tree are timed
+like any other with their own clock arrivals.
+
 .. list-table::
    :header-rows: 1
 

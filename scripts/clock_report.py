@@ -17,6 +17,12 @@ SKEW_LIMIT = 80.0
 SKEW_CLOCKS = ("clk_core", "clk_smp", "clk_obs")
 FIELDS = {"SINK": 6, "UNCLOCKED": 4, "DONE": 6}
 
+# The clock structure clocks the dividers, the div_sync port register and the
+# divider control from the root branch, ahead of the tree, so they are held to
+# the insertion limit but kept out of the skew figure
+ROOT_BRANCH = ("u_clocking.smp_divider_q", "u_clocking.obs_divider_q", "u_clocking.div_sync_q",
+               "u_clocking.phase[", "u_clocking.sync_phase[")
+
 
 def fail(message):
     print(f"clock_report: FAIL, {message}", flush=True)
@@ -134,31 +140,36 @@ def main():
     print(header)
     print("-" * len(header))
     misses = []
+    root_lines = []
     for clock, sinks in domains.items():
         if not sinks:
             misses.append(f"{clock} reaches no sink")
             print(f"{clock:<9} {0:6d}")
             continue
-        earliest = min(sinks)
+        tree = [sink for sink in sinks if not sink[1].startswith(ROOT_BRANCH)]
+        earliest = min(tree or sinks)
+        skew_latest = max(tree or sinks)
+        skew = skew_latest[0] - earliest[0]
         latest = max(sinks)
-        skew = latest[0] - earliest[0]
+        if len(tree) != len(sinks):
+            branch = [sink for sink in sinks if sink[1].startswith(ROOT_BRANCH)]
+            root_lines.append(f"{clock} root branch: {len(branch)} registers at {min(branch)[0]:.1f} to "
+                              f"{max(branch)[0]:.1f} ps, out of the skew figure")
         limit = INSERTION_LIMITS[clock]
         skew_limit = SKEW_LIMIT if clock in SKEW_CLOCKS else None
         limit_text = f"{limit:6.0f}" if limit else f"{'-':>6}"
         skew_text = f"{skew_limit:6.0f}" if skew_limit else f"{'-':>6}"
-        print(f"{clock:<9} {len(sinks):6d} {earliest[0]:8.1f} {latest[0]:8.1f} {limit_text} {skew:7.1f} {skew_text}"
-              f"  {earliest[1]}, {latest[1]}")
+        print(f"{clock:<9} {len(sinks):6d} {min(sinks)[0]:8.1f} {latest[0]:8.1f} {limit_text} {skew:7.1f} {skew_text}"
+              f"  {earliest[1]}, {skew_latest[1]}")
         if limit is not None and latest[0] > limit:
             over = sum(1 for sink in sinks if sink[0] > limit)
             misses.append(f"{clock} insertion {latest[0]:.1f} ps at {latest[1]} exceeds {limit:.0f} ps"
                           f" ({over} of {len(sinks)} sinks over)")
         if skew_limit is not None and skew > skew_limit:
-            misses.append(f"{clock} skew {skew:.1f} ps between {earliest[1]} and {latest[1]} exceeds {skew_limit:.0f} ps")
+            misses.append(f"{clock} skew {skew:.1f} ps between {earliest[1]} and {skew_latest[1]} exceeds {skew_limit:.0f} ps")
 
-    # Show clk_core without the root-branch flops of the clocking unit, for information
-    leaves = [sink for sink in domains["clk_core"] if not sink[1].startswith("u_clocking.")]
-    if leaves and len(leaves) != len(domains["clk_core"]):
-        print(f"clk_core without the u_clocking sinks: skew {max(leaves)[0] - min(leaves)[0]:.1f} ps over {len(leaves)} sinks")
+    for line in root_lines:
+        print(line)
     print()
 
     # Fail on registers that no clock reaches, because they have no insertion to check
