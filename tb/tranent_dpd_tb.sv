@@ -41,6 +41,10 @@ module tranent_dpd_tb;
   localparam int EXP_WORDS = 24;
   localparam int CAPTURE_CYCLES = 2 * REF_WORDS;
 
+  // Measured cycle budget of the workload sweep at three lanes
+  localparam longint BUDGET_CHAIN_CYCLES = 32570;
+  localparam longint BUDGET_PERIOD_CYCLES = 30208;
+
   // Port drive instants after the clock edges
   localparam real CORE_TICK_NS = 0.15;
   localparam real RING_TICK_NS = 1.0;
@@ -1480,6 +1484,19 @@ module tranent_dpd_tb;
     end
     $display("FIGURE chain_cycles %0d", figure_chain_cycles);
     $display("FIGURE period_cycles %0d", figure_period_cycles);
+
+    // Compare the figures with the cycle budget exactly, because the solver's schedule does not depend on the data
+    // and a step that waits one cycle more changes no coefficient
+    if (figure_chain_cycles != BUDGET_CHAIN_CYCLES) begin
+      fail($sformatf("chain latency is %0d cycles, the cycle budget gives %0d", figure_chain_cycles,
+                     BUDGET_CHAIN_CYCLES));
+    end
+    if (figure_period_cycles != BUDGET_PERIOD_CYCLES) begin
+      fail($sformatf("chain period is %0d cycles, the cycle budget gives %0d", figure_period_cycles,
+                     BUDGET_PERIOD_CYCLES));
+    end
+    if (!finished) note($sformatf("chain latency %0d and period %0d cycles as budgeted", figure_chain_cycles,
+                                  figure_period_cycles));
     expect_quiet(200, "after the last chain");
   endtask
 
