@@ -1,7 +1,7 @@
 # Clock distribution
 
 # Hooks run inside a procedure, so the shared names are global
-global block dbu tree_count tree_cells tree_prefix leaf_width group_width leaf_size group_size region_size branch_count span leaf_buffer tree_buffer branch_buffer
+global block dbu tree_count tree_cells tree_prefix leaf_width leaf_size region_width region_size span near leaf_buffer macro_buffer tree_buffer branch_buffer
 
 set tree_count 0
 set tree_prefix clk_core
@@ -10,14 +10,18 @@ set tree_cells {}
 # Sizes of the levels, from the flops up
 set leaf_size 20
 set leaf_width [expr {20 * $dbu}]
-set group_size 8
-set group_width [expr {45 * $dbu}]
-set region_size 10
-set branch_count 4
-set span [expr {100 * $dbu}]
+set region_size 16
+set region_width [expr {50 * $dbu}]
+set branch_count 8
+set near [expr {30 * $dbu}]
 set leaf_buffer BUFx12_ASAP7_75t_SL
+set macro_buffer BUFx16f_ASAP7_75t_SL
 set tree_buffer BUFx16f_ASAP7_75t_SL
 set branch_buffer BUFx24_ASAP7_75t_SL
+
+# Repeat a long hop only past 200 um, since its triple-width wire costs less
+# than a buffer stage up to there
+set span [expr {200 * $dbu}]
 
 proc pin_point {iterm} {
   set box [[$iterm getInst] getBBox]
@@ -55,6 +59,34 @@ proc split_groups {items size {width 0}} {
     [split_groups [lrange $sorted $cut end] $size $width]
 }
 
+# Split points into compact clusters around count centres, each point going to
+# its nearest centre, so that no point hangs on a centre beyond another one
+proc cluster {items count} {
+  set size [expr {int(ceil([llength $items] / double($count)))}]
+  set centres [lmap group [split_groups $items $size] {centroid $group}]
+  for {set round 0} {$round < 12} {incr round} {
+    set groups [lrepeat [llength $centres] {}]
+    foreach item $items {
+      lassign $item x y
+      set best 0
+      set best_distance ""
+      set index 0
+      foreach centre $centres {
+        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lset groups $best [concat [lindex $groups $best] [list $item]]
+    }
+    set groups [lsearch -all -inline -not -exact $groups {}]
+    set centres [lmap group $groups {centroid $group}]
+  }
+  return $groups
+}
+
 # Place a buffer at a point, on the input net, driving the loads
 proc tree_buffer {master_name kind x y input_net loads} {
   set master [[ord::get_db] findMaster $master_name]
@@ -82,18 +114,30 @@ proc tree_buffer {master_name kind x y input_net loads} {
   return $inst
 }
 
-# Drive load points from a net, through a midpoint repeater where they lie far off
-proc drive {master_name kind input_net driver_point items} {
-  lassign [centroid $items] x y
+# Reach a far point through a head buffer beside the driver and a repeater
+# every span, so that the long wire hangs on a buffer of its own and not on
+# the driver's net, and give the net at the far end
+proc reach {master_name input_net driver_point x y} {
   lassign $driver_point driver_x driver_y
-  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-  if {$distance > $::span} {
-    set middle_x [expr {($x + $driver_x) / 2}]
-    set middle_y [expr {($y + $driver_y) / 2}]
-    set repeater [tree_buffer $master_name repeater $middle_x $middle_y $input_net {}]
-    set input_net [[$repeater findITerm Y] getNet]
+  set run_x [expr {$x - $driver_x}]
+  set run_y [expr {$y - $driver_y}]
+  set distance [expr {abs($run_x) + abs($run_y)}]
+  if {$distance <= $::near} {
+    return $input_net
   }
-  tree_buffer $master_name $kind $x $y $input_net [lmap item $items {lindex $item 2}]
+  set rule [$::block findNonDefaultRule clock_trunk]
+  set head [tree_buffer $master_name head $driver_x $driver_y $input_net {}]
+  set input_net [[$head findITerm Y] getNet]
+  $input_net setNonDefaultRule $rule
+  set stages [expr {int(ceil(double($distance) / $::span)) - 1}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set fraction [expr {double($stage) / ($stages + 1)}]
+    set repeater [tree_buffer $master_name repeater [expr {round($driver_x + $fraction * $run_x)}] \
+      [expr {round($driver_y + $fraction * $run_y)}] $input_net {}]
+    set input_net [[$repeater findITerm Y] getNet]
+    $input_net setNonDefaultRule $rule
+  }
+  return $input_net
 }
 
 # Collect the sinks of the root net and of each clock gate
@@ -113,14 +157,14 @@ if {[llength $gates] == 0 || [llength $ungated] < 100} {
   error "clock_tree: [llength $gates] gates and [llength $ungated] ungated sinks on [$core_root_net getName]"
 }
 
-# Give every branch its leaf buffers, with one of its own for each macro pin
+# Give the free sinks leaf buffers, with one of its own for each macro pin
 proc leaf_level {input_net sinks} {
   set flops {}
   set leaves {}
   foreach iterm $sinks {
     lassign [pin_point $iterm] x y
     if {[[[$iterm getInst] getMaster] isBlock]} {
-      lappend leaves [tree_buffer $::leaf_buffer leaf $x $y $input_net [list $iterm]]
+      lappend leaves [tree_buffer $::macro_buffer leaf $x $y $input_net [list $iterm]]
     } else {
       lappend flops [list $x $y $iterm]
     }
@@ -134,24 +178,20 @@ proc leaf_level {input_net sinks} {
   return $leaves
 }
 
+# Clone each clock gate for every group of its sinks, so that the gate is the
+# leaf. The clones share the gate's enables.
 set top_items {}
-set leaf_count 0
 set clone_count 0
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
-  set sinks {}
+  set sink_items {}
   foreach iterm [$gated_net getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend sinks $iterm
+      lappend sink_items [concat [pin_point $iterm] [list $iterm]]
     }
   }
-  set leaves [leaf_level $gated_net $sinks]
-  incr leaf_count [llength $leaves]
-
-  # Clone the gate for each group of its leaves, so that no gate drives a wide net
-  set leaf_items [lmap leaf $leaves {concat [pin_point [$leaf findITerm A]] [list [$leaf findITerm A]]}]
   set index 0
-  foreach group [split_groups $leaf_items $group_size $group_width] {
+  foreach group [split_groups $sink_items $leaf_size $leaf_width] {
     if {$index == 0} {
       set cell $gate
     } else {
@@ -180,7 +220,7 @@ foreach gate $gates {
   }
 }
 
-# Give the free sinks the same depth, with a group buffer in place of the gate
+# Put the free sinks on leaves at the same depth as the gates
 set free_net [odb::dbNet_create $block clk_core_free]
 $free_net setSigType CLOCK
 foreach iterm $ungated {
@@ -188,55 +228,65 @@ foreach iterm $ungated {
   $iterm connect $free_net
 }
 set leaves [leaf_level $free_net $ungated]
-incr leaf_count [llength $leaves]
-set group_count 0
-set leaf_items [lmap leaf $leaves {concat [pin_point [$leaf findITerm A]] [list [$leaf findITerm A]]}]
-foreach group [split_groups $leaf_items $group_size $group_width] {
-  lassign [centroid $group] x y
-  set buffer [tree_buffer $tree_buffer group $x $y $free_net [lmap item $group {lindex $item 2}]]
-  lappend top_items [list $x $y [$buffer findITerm A]]
-  incr group_count
+foreach leaf $leaves {
+  lappend top_items [concat [pin_point [$leaf findITerm A]] [list [$leaf findITerm A]]]
 }
-puts "clock_tree: $leaf_count leaf buffers, [llength $gates] gates with $clone_count clones and $group_count group buffers"
+puts "clock_tree: [llength $gates] gates with $clone_count clones and [llength $leaves] free leaves"
 
-# Build the regions and branches above the gates and groups
+# Build regions over the items and the given number of branches over the
+# regions, each branch at the centre of its regions. Without branches the
+# driver reaches each region itself.
+proc tree_above {input_net input_point items branch_count} {
+  set hold_net [odb::dbNet_create $::block ${::tree_prefix}_hold]
+  set regions {}
+  set region_items {}
+  foreach group [split_groups $items $::region_size $::region_width] {
+    lassign [centroid $group] x y
+    set region [tree_buffer $::tree_buffer region $x $y $hold_net [lmap item $group {lindex $item 2}]]
+    [[$region findITerm Y] getNet] setNonDefaultRule [$::block findNonDefaultRule clock_tree]
+    lappend regions $region
+    lappend region_items [list $x $y [$region findITerm A]]
+  }
+  set count [llength $::tree_cells]
+  if {$branch_count == 0} {
+    foreach item $region_items {
+      set net [reach $::branch_buffer $input_net $input_point [lindex $item 0] [lindex $item 1]]
+      [lindex $item 2] disconnect
+      [lindex $item 2] connect $net
+    }
+  } else {
+    foreach group [cluster $region_items $branch_count] {
+      lassign [centroid $group] x y
+      set net [reach $::branch_buffer $input_net $input_point $x $y]
+      set branch [tree_buffer $::branch_buffer branch $x $y $net [lmap item $group {lindex $item 2}]]
+      [[$branch findITerm Y] getNet] setNonDefaultRule [$::block findNonDefaultRule clock_tree]
+    }
+  }
+  foreach iterm [$hold_net getITerms] {
+    error "clock_tree: [[$iterm getInst] getName] left on [$hold_net getName]"
+  }
+  odb::dbNet_destroy $hold_net
+  puts "clock_tree: $::tree_prefix has [llength $items] items in [llength $regions] regions below [expr {[llength $::tree_cells] - $count}] branch, head and repeater buffers"
+  return $regions
+}
+
 set root_driver [[$core_root_net getFirstOutput] getInst]
 set root_point [pin_point [$root_driver findITerm Y]]
-set branch_size [expr {int(ceil([llength $top_items] / double($branch_count)))}]
-set region_count 0
-set regions {}
-set branch_items {}
-foreach branch [split_groups $top_items $branch_size] {
-  set region_items {}
-  foreach region [split_groups $branch $region_size] {
-    lassign [centroid $region] x y
-    lappend region_items [list $x $y $region]
-  }
-  lappend branch_items $region_items
-}
-foreach region_items $branch_items {
-  set branch [drive $branch_buffer branch $core_root_net $root_point [lmap item $region_items {list [lindex $item 0] [lindex $item 1] {}}]]
-  set branch_net [[$branch findITerm Y] getNet]
-  set branch_point [pin_point [$branch findITerm Y]]
-  foreach item $region_items {
-    lappend regions [drive $tree_buffer region $branch_net $branch_point [lindex $item 2]]
-    incr region_count
-  }
-}
-puts "clock_tree: [llength $branch_items] branches and $region_count regions, [llength $tree_cells] buffers in all"
-
-# Check that the regions took every gate and group
-foreach iterm [$free_net getITerms] {
-  error "clock_tree: [[$iterm getInst] getName] left on the free net"
-}
-odb::dbNet_destroy $free_net
+set regions [tree_above $core_root_net $root_point $top_items $branch_count]
 foreach iterm [$core_root_net getITerms] {
   if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
     error "clock_tree: [[$iterm getInst] getName] left on the root net"
   }
 }
+puts "clock_tree: [llength $tree_cells] buffers in the clk_core tree"
 
-# Give each divided clock a leaf and a group level below its root buffer
+# Check that the regions took every gate and leaf
+foreach iterm [$free_net getITerms] {
+  error "clock_tree: [[$iterm getInst] getName] left on the free net"
+}
+odb::dbNet_destroy $free_net
+
+# Give each divided clock leaves and regions below its root buffer
 foreach clock {smp obs} {
   set mux_net [[[$block findInst u_clocking.u_${clock}_mux.u_cell] findITerm Y] getNet]
   set divided_net NULL
@@ -252,35 +302,32 @@ foreach clock {smp obs} {
     }
   }
   set tree_prefix clk_$clock
+  set driver [[$divided_net getFirstOutput] getInst]
   set leaves [leaf_level $divided_net $sinks]
   set leaf_items [lmap leaf $leaves {concat [pin_point [$leaf findITerm A]] [list [$leaf findITerm A]]}]
-  set groups [split_groups $leaf_items $group_size $group_width]
-  foreach group $groups {
-    lassign [centroid $group] x y
-    tree_buffer $tree_buffer group $x $y $divided_net [lmap item $group {lindex $item 2}]
-  }
-  puts "clock_tree: clk_$clock has [llength $sinks] sinks on [llength $leaves] leaves in [llength $groups] groups"
+  tree_above $divided_net [pin_point [$driver findITerm Y]] $leaf_items 0
+  puts "clock_tree: clk_$clock has [llength $sinks] sinks on [llength $leaves] leaves"
 }
 
-# Find the latest leaf below each region
+# Find the latest sink below each region
 proc region_late {region} {
-  set pending [list [[$region findITerm Y] getNet]]
+  set pending [list [get_nets -of_objects [get_pins [$region getName]/Y]]]
   set late ""
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match *_leaf_* [$inst getName]]} {
-        set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master_name [get_property $cell ref_name]
+      if {[string match ICG* $master_name]} {
+        lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]]
+      } elseif {[string match BUF* $master_name]} {
+        lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == Y"]]
+      } else {
+        set arrival [get_property $pin arrival_max_rise]
         if {$late eq "" || $arrival > $late} {
           set late $arrival
         }
-      } elseif {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend pending [[$inst findITerm GCLK] getNet]
-      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend pending [[$inst findITerm Y] getNet]
       }
     }
   }

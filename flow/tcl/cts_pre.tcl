@@ -57,9 +57,10 @@ foreach mux {u_smp_mux u_obs_mux} {
   }
 }
 
-# Buffer the trunk from the corner pin to the origin
+# Buffer the trunk from the corner pin to the origin. The buffers stand about
+# 110 um apart, because a stage costs far more in the buffer than in its wire.
 set trunk_buffer BUFx16f_ASAP7_75t_SL
-set trunk_spacing [expr {55 * $dbu}]
+set trunk_spacing [expr {110 * $dbu}]
 set pin_box [$port getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -104,8 +105,10 @@ for {set stage $stage_count} {$stage >= 1} {incr stage -1} {
 
 lappend trunk_nets [[$port getNet] getName]
 
-# Route the trunk at double width and spacing
-create_ndr -name clock_trunk -spacing *2 -width *2
+# Route the trunk and the tree's long hops at triple width and double
+# spacing, and the tree's branch and region nets at double width and spacing
+create_ndr -name clock_trunk -spacing *2 -width *3
+create_ndr -name clock_tree -spacing *2 -width *2
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
@@ -143,8 +146,8 @@ if {[llength $held_root_pins] < 3} {
 }
 puts "cts_pre: held [llength $held_root_pins] divider registers off the tree"
 
-# Upsize the clock gates, since an ICGx1 cannot drive its leaves
-set gate_cell ICGx4_ASAP7_75t_SL
+# Upsize the clock gates, since each gate drives up to 20 flops itself
+set gate_cell ICGx5_ASAP7_75t_SL
 set gate_count 0
 foreach iterm [$root_net getITerms] {
   if {![$iterm isInputSignal]} continue
