@@ -140,6 +140,16 @@ Records of the runs that decided something are in this folder.
      - -
      - 127,664 cells, 2,844 hold buffers
      - ``cts-2.rst``
+   * - ``cts-3``
+     - ``4398a5a``, placement of ``place-5``
+     - clock tree with repair, global route
+     - +0.07
+     - 0.0
+     - +0.01
+     - 0
+     - -
+     - 1,633 hold buffers
+     - ``cts-3.rst``
    * - ``route-1``
      - ``266f0ef``, database of ``cts-1``
      - detailed route, third pass (not finished)
