@@ -79,6 +79,8 @@ views:
 	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/tranent_dpd.gds
 	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/tranent_dpd.v
 	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/tranent_dpd.spef
+	cp constraints/tranent_dpd.sdc $(VIEWS_DIR)/tranent_dpd.sdc
+	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/tranent_dpd.spef
 	cp $(RESULTS)/6_final.sdc $(VIEWS_DIR)/tranent_dpd.sdc
 	ls -l $(VIEWS_DIR)
 

@@ -51,3 +51,29 @@ The 13 SRAM macros have typical timing views only. Timing figures that
 rest on them are estimates, derated at SS by the kit's own ratio of SS to
 TT cell delay. For static IR drop, count 3 mW for each 256x64 macro,
 4.5 mW for each 256x128 macro and 2 mW for each 64x64 register file.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed block to
+``build/views``. Each Liberty model is written in a session with its corner
+alone and without the port driving cell, so that the fast model carries the
+fast clock-to-output times and the chip adds its own drivers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tranent_dpd.gds``
+     - layout, streamed from the final database
+   * - ``tranent_dpd.lef``
+     - abstract with pins and blockages
+   * - ``tranent_dpd_slow.lib``, ``tranent_dpd_fast.lib``
+     - timing models at SS and FF
+   * - ``tranent_dpd.v``
+     - final netlist
+   * - ``tranent_dpd.spef``
+     - parasitics of the final layout
+   * - ``tranent_dpd.sdc``
+     - the block's constraints, mode picked by ``SIGNOFF_MODE``
