@@ -101,7 +101,9 @@ proc tree_buffer {master_name kind x y input_net loads} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   $inst setSourceType TIMING
-  set net [odb::dbNet_create $::block $name]
+
+  # Name the output net apart from the cell, because a netlist cannot hold both under one name
+  set net [odb::dbNet_create $::block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net
