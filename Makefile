@@ -26,11 +26,16 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # floorplan's swap, and the resizer may size them after that.
 SYNTH_DONT_USE := SDF* *_ASAP7_75t_R *_ASAP7_75t_SL
 
+# Fill without decaps, because fill goes in after routing and a decap's M1
+# would short the M1 signal wires over it. The platform adds every threshold's
+# decaps to its list, so the list goes on the command line.
+FILL := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
 # The flow's steps must run in order, also under a parallel make
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(DESIGN_CONFIG) PROJECT_DIR=$(PROJECT_DIR) \
   DESIGN_FILES="$(DESIGN_FILES)" WORK_HOME=$(FLOW_DIR) FLOW_VARIANT=$(FLOW_VARIANT) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL)" $(FLOW_ARGS)
 
 # Stages, each from the saved database of the one before. The RTL changes
 # under a running flow, so only synthesis checks what it depends on.
