@@ -74,10 +74,13 @@ if {$mode eq "func"} {
   # The root muxes pass either clk_scan or a functional clock, never both.
   set_clock_groups -logically_exclusive -group [get_clocks clk_scan] \
     -group [get_clocks {clk_core clk_smp clk_obs clk_ring}]
+}
 
-  # A lockup latch passes a chain from one clock tree to the next, so its
-  # path carries data only while shifting on clk_scan. Drop it from the
-  # functional clocks, where it would be timed between unrelated trees.
+# A lockup latch passes a chain from one clock tree to the next, so its
+# path carries data only while shifting on clk_scan, and scan_en keeps it
+# from every functional capture. Drop it from the functional clocks, where it
+# would be timed between unrelated trees (clk_core into clk_ring).
+if {$functional} {
   set lockups [get_cells -quiet scan_lockup_*]
   if {[llength $lockups]} {
     set_false_path -from [get_clocks {clk_core clk_smp clk_obs clk_ring}] -through $lockups
