@@ -64,7 +64,7 @@ global-route:
 	$(ORFS) do-5_1_grt
 
 route:
-	$(ORFS) do-route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final:
 	$(ORFS) do-finish
@@ -184,7 +184,7 @@ FINAL_ARGS := CHECK_DB=$(RESULTS)/6_final.odb CLOCK_DB=$(RESULTS)/6_final.odb \
 .PHONY: signoff own-checks
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) -j1 synth floorplan place cts route final views
+	$(MAKE) -j1 synth floorplan place cts global-route route final views
 	status=0; \
 	signoff run signoff/tranent_dpd.toml -j $(NUM_CORES) || status=1; \
 	$(MAKE) own-checks || status=1; \

@@ -82,7 +82,7 @@ export MIN_ROUTING_LAYER = M1
 export MAX_ROUTING_LAYER = M7
 
 # Clock nets stay on the upper layers
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TCL_DIR)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TCL_DIR)/route_setup.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1
