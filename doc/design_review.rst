@@ -222,6 +222,18 @@ Changes to the plan
      - search cycle count
      - ``test=lags``
 
+   * - CH-3
+     - The ``div_sync`` port register moves from the root branch to a leaf
+       of the tree at the origin. On the root branch it arrived 169 ps
+       before the mean ``clk_core`` arrival at SS in run ``full-1``, where
+       sign-off allows 50.9 ps for a port register, and the port budget
+       counts from that mean. Its path to the divider control now launches
+       about 200 ps after the capture clock, which the few gate levels
+       between them absorbs in the 1,017 ps cycle.
+     - design
+     - port skew and setup from ``div_sync_q`` to the divider control
+     - sign-off ``clocks`` and ``slack`` on run ``full-2``
+
 Known weaknesses
 ----------------
 

@@ -600,16 +600,19 @@ non-default rule from the corner pin to a clock origin at the centre of the
 the clock gates and two fanout levels already take most of the 350 ps. The
 divided trees have far fewer sinks and one or two fewer levels, and they are
 built so that the divider delay plus their tree lands within 80 ps of
-``clk_core`` at every cross-ratio endpoint. The ``div_sync`` register and the
-divider control are clocked from the root branch, beside the dividers, so
-that they do not launch from a late leaf. SRAM clock pins join the register
-trees. ``clk_ring`` has a small tree in the west with its own scan mux.
+``clk_core`` at every cross-ratio endpoint. The divider control is clocked
+from the root branch, beside the dividers, so that it does not launch from a
+late leaf. The ``div_sync`` port register sits beside them at the origin but
+on a leaf of the tree, because its port budget counts from the mean clock
+arrival at the port registers, and each port register must lie within 5% of
+the period of that mean. SRAM clock pins join the register trees.
+``clk_ring`` has a small tree in the west with its own scan mux.
 
-The seven root-branch registers (``smp_divider_q``, ``obs_divider_q``,
-``div_sync_q``, ``phase`` and ``sync_phase`` in ``u_clocking``) are held to
-the insertion limit but are not counted in the ``clk_core`` skew, which is
-taken over the sinks of the tree. Their paths to and from the tree are timed
-like any other with their own clock arrivals.
+The six root-branch registers (``smp_divider_q``, ``obs_divider_q``,
+``phase`` and ``sync_phase`` in ``u_clocking``) are held to the insertion
+limit but are not counted in the ``clk_core`` skew, which is taken over the
+sinks of the tree. Their paths to and from the tree are timed like any
+other with their own clock arrivals.
 
 .. list-table::
    :header-rows: 1

@@ -131,8 +131,10 @@ foreach iterm [[[$core_mux findITerm Y] getNet] getITerms] {
 }
 puts "cts_pre: root buffers of $root_buffer after the muxes, core root net [$root_net getName]"
 
-# Hold the divider registers off the tree while it is built
-set register_pattern {^u_clocking\.(smp_divider_q|obs_divider_q|div_sync_q|phase|sync_phase)(\\?\[[0-9]+\\?\])?(\$.*)?$}
+# Hold the divider registers off the tree while it is built. The div_sync
+# port register stays on the tree, because its port budget counts from the
+# mean clock arrival at the port registers.
+set register_pattern {^u_clocking\.(smp_divider_q|obs_divider_q|phase|sync_phase)(\\?\[[0-9]+\\?\])?(\$.*)?$}
 set held_root_pins {}
 foreach iterm [$root_net getITerms] {
   if {![$iterm isInputSignal]} continue
