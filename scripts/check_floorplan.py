@@ -308,15 +308,15 @@ def scan_loads(net):
     return found
 
 
-def follow_buffers(net):
-    """Nets reached through single-input buffers from a port's net."""
+def follow_buffers(net, kinds=("BUF", "AND2")):
+    """Nets reached through buffers, and from a port also through its scan gate."""
     nets = [net]
     for iterm in net.getITerms():
         inst = iterm.getInst()
-        if iterm.isInputSignal() and inst.getMaster().getName().startswith(("BUF", "AND2")):
+        if iterm.isInputSignal() and inst.getMaster().getName().startswith(kinds):
             for out in inst.getITerms():
                 if out.isOutputSignal() and out.getNet() is not None:
-                    nets.extend(follow_buffers(out.getNet()))
+                    nets.extend(follow_buffers(out.getNet(), kinds))
     return nets
 
 
@@ -349,7 +349,9 @@ def check_scan(check, block):
                 last = inst
             if output is None or output.getNet() is None:
                 break
-            loads = scan_loads(output.getNet())
+
+            # Follow the hold buffers that the repairs put into the chain
+            loads = [load for net in follow_buffers(output.getNet(), ("BUF",)) for load in scan_loads(net)]
         if len(loads) != 1 or not loads[0].getInst().getName().startswith("scan_out_gate"):
             check.fail("chain %d breaks after %d flops" % (chain, length))
         elif last is not None and FIRST_STAGE.search(last.getName()):
