@@ -97,7 +97,7 @@ they are equal. The failures had five causes.
      - a run with ``--record``
 
 Setup at SS outside the lockup path missed on 19 endpoints by 84 ps in
-all. DRC ran on 114 of the 570 windows, and 49,401 markers in 16 rules
+all, the worst by 15.4 ps (``u_solver.u_rsqrt.cube_rows[95]``). DRC ran on 114 of the 570 windows, and 49,401 markers in 16 rules
 that stock blocks also break were not judged. The antenna check had no
 rules to apply for this kit.
 

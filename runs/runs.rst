@@ -160,3 +160,13 @@ Records of the runs that decided something are in this folder.
      - 2,675 after three passes
      - -
      - ``route-1.rst``
+   * - ``full-1``
+     - ``3bc9d30``, clean clone
+     - ``make signoff``: GDS, views, sign-off (FAIL)
+     - -599 (lockup path), -15.4 otherwise
+     - -0.68
+     - -26.4
+     - 0
+     - 0 after detailed route; sign-off 2,670 shorts under decap fill
+     - 17,232 um2 of cells
+     - ``full-1.rst``
