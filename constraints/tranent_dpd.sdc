@@ -78,13 +78,16 @@ if {$mode eq "func"} {
 
 # A lockup latch passes a chain from one clock tree to the next, so its
 # path carries data only while shifting on clk_scan, and scan_en keeps it
-# from every functional capture. Drop it from the functional clocks, where it
-# would be timed between unrelated trees (clk_core into clk_ring).
-if {$functional} {
-  set lockups [get_cells -quiet scan_lockup_*]
-  if {[llength $lockups]} {
-    set_false_path -from [get_clocks {clk_core clk_smp clk_obs clk_ring}] -through $lockups
-  }
+# from every functional capture. On the functional clocks it would be timed
+# between unrelated trees (clk_core into clk_ring), so the flow drops it
+# there, where clk_scan times it, and mode func bounds it to 1 ns like the
+# other crossings and drops its hold check.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups] && $mode eq "flow"} {
+  set_false_path -from [get_clocks {clk_core clk_smp clk_obs clk_ring}] -through $lockups
+} elseif {[llength $lockups] && $mode eq "func"} {
+  set_max_delay 1000 -ignore_clock_latency -through $lockups
+  set_false_path -hold -through $lockups
 }
 
 # Drivers and loads. The hand-off timing models are written without the
