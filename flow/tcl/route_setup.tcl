@@ -33,10 +33,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "route_setup: [llength $buffered] port buffers added: [join $buffered { }]"
 
-# Repair at global route with margins, because in run full-1 sign-off's
-# extracted timing saw hold up to 26 ps and slew up to 18% worse than the
-# global route's estimate
-set ::env(HOLD_SLACK_MARGIN) 25
+# Repair at global route with setup and slew margins, because in run
+# full-1 sign-off's extracted timing saw setup up to 15 ps and slew up to 18%
+# worse than the global route's estimate. Hold gets no margin: at 25 ps every
+# scan connection needed repair (15,612 endpoints at about 80 a minute), so
+# the hold misses are left to the repair on the routed design.
 set ::env(SETUP_SLACK_MARGIN) 10
 set ::env(SLEW_MARGIN) 20
-puts "route_setup: repair margins of $::env(SETUP_SLACK_MARGIN) ps setup, $::env(HOLD_SLACK_MARGIN) ps hold and $::env(SLEW_MARGIN)% slew"
+puts "route_setup: repair margins of $::env(SETUP_SLACK_MARGIN) ps setup and $::env(SLEW_MARGIN)% slew"
