@@ -234,6 +234,38 @@ Changes to the plan
      - port skew and setup from ``div_sync_q`` to the divider control
      - sign-off ``clocks`` and ``slack`` on run ``full-2``
 
+Checks on the routed design
+---------------------------
+
+The review's findings on clocks, hold and supply can only be judged on the
+routed design. Each is run by ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Finding
+     - Check
+     - Last result
+   * - Insertion delay from the corner pin (DR-10)
+     - ``scripts/clock_report.py`` on the final database with its
+       extracted parasitics
+     - ``full-1``: 367.9 ps on ``clk_core`` (350), 401.7 ps on ``clk_obs``
+       (420), with the earlier tree; ``cts-3``: 343.6 ps on placement
+       parasitics
+   * - Divided-to-root skew at the cross-ratio endpoints and the SRAM
+       capture writes (DR-10)
+     - ``scripts/cross_ratio.py`` at SS and FF
+     - ``full-1``: 92.5 ps at SS on ``clk_obs`` into the observation SRAMs,
+       every pair timed; ``cts-3``: 61.8 ps
+   * - SRAM hold against clock skew (the macros need about 50 ps)
+     - sign-off ``slack``, hold in both modes at SS, TT and FF
+     - ``full-1``: -26.4 ps at FF in shift, most misses at SRAM data pins
+   * - Static IR drop with 3, 4.5 and 2 mW per macro
+     - sign-off ``power`` and ``ir`` with the macro powers of the limits
+     - ``full-1``: not measured, the power run stopped on the netlist name
+       clash
+
 Known weaknesses
 ----------------
 
@@ -250,9 +282,9 @@ not fixed yet.
        50,000.
      - open; ``runs/size.rst`` gives the structures that need an
        architecture change
-   * - Clock insertion delay is about 500 to 600 ps against 350 ps with the
-       tree that the flow builds, and routing has not been run.
-     - open; the next stage of the flow
+   * - Hold misses after extraction at FF, up to 26.4 ps, most at SRAM
+       data pins.
+     - open; a repair on the routed design against sign-off's parasitics
    * - The delay search's fraction, from 128 rows, limits the fit on wideband
        signals to -36 to -56 dB where the exact delay gives about -65 dB.
      - open; more rows do not fit the cycle budget
