@@ -170,3 +170,13 @@ Records of the runs that decided something are in this folder.
      - 0 after detailed route; sign-off 2,670 shorts under decap fill
      - 17,232 um2 of cells
      - ``full-1.rst``
+   * - ``full-2``
+     - ``81573a6``, placement of ``full-1``
+     - detailed route, pass 11 (stopped)
+     - +11 at global route
+     - 0.0
+     - -
+     - 0
+     - 468 after eleven passes
+     - 1,572 + 260 hold buffers
+     - ``full-2.rst``
