@@ -67,16 +67,18 @@ route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Repair the routed and filled database against its extracted parasitics,
-# setup at the slow corner and then hold at the fast one, each in a session
-# with that corner alone. The stage reads 5_3_fillcell.odb and writes
-# 5_route.odb, so it can run again.
-ECO_ROUND = ECO_ROUND=$(1) $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/tcl/eco.tcl \
-  RUN_LOG_NAME_STEM=5_4_eco_$(1) CORNERS=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4)
+# Setup at the slow corner in the flow mode, then hold at the fast corner in
+# shift and in func, each in a session with that corner and mode alone. The
+# stage reads 5_3_fillcell.odb and writes 5_route.odb, so it can run again.
+ECO_ROUND = ECO_ROUND=$(1) ECO_MODE=$(2) ECO_LAST=$(6) $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/tcl/eco.tcl \
+  RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2) CORNERS=$(3) ECO_INPUT=$(4) ECO_OUTPUT=$(5)
 eco:
-	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_setup.odb
-	$(call ECO_ROUND,setup,slow,5_3_fillcell.odb,5_4_eco_setup.odb)
+	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_setup.odb $(RESULTS)/5_4_eco_shift.odb
+	$(call ECO_ROUND,setup,flow,slow,5_3_fillcell.odb,5_4_eco_setup.odb,0)
 	test -s $(RESULTS)/5_4_eco_setup.odb
-	$(call ECO_ROUND,hold,fast,5_4_eco_setup.odb,5_route.odb)
+	$(call ECO_ROUND,hold,shift,fast,5_4_eco_setup.odb,5_4_eco_shift.odb,0)
+	test -s $(RESULTS)/5_4_eco_shift.odb
+	$(call ECO_ROUND,hold,func,fast,5_4_eco_shift.odb,5_route.odb,1)
 	test -s $(RESULTS)/5_route.odb
 
 final:
@@ -215,7 +217,7 @@ signoff:
 	$(MAKE) clean-flow
 	$(MAKE) -j1 synth floorplan place cts global-route route eco final views
 	status=0; \
-	signoff run signoff/tranent_dpd.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/tranent_dpd.toml -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

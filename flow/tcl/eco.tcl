@@ -3,13 +3,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set round $::env(ECO_ROUND)
+set eco_mode $::env(ECO_MODE)
 set eco_corner $::env(CORNERS)
-if {$round ni {setup hold} || [llength $eco_corner] != 1} {
-  error "eco: ECO_ROUND must be setup or hold and CORNERS one corner, not '$round' and '$eco_corner'"
+if {$round ni {setup hold} || $eco_mode ni {flow func shift} || [llength $eco_corner] != 1} {
+  error "eco: ECO_ROUND must be setup or hold, ECO_MODE flow, func or shift, and CORNERS one corner, not '$round', '$eco_mode' and '$eco_corner'"
 }
-set report_file $::env(REPORTS_DIR)/5_4_eco_$round.rpt
+set name ${round}_$eco_mode
+set report_file $::env(REPORTS_DIR)/5_4_eco_$name.rpt
 set report [open $report_file w]
-puts $report "ECO round $round at the $eco_corner corner, from $::env(ECO_INPUT)"
+puts $report "ECO round $round in mode $eco_mode at the $eco_corner corner, from $::env(ECO_INPUT)"
 
 proc note {text} {
   puts "eco: $text"
@@ -17,13 +19,18 @@ proc note {text} {
   flush $::report
 }
 
-# Read the routed database with the flow-mode constraints of one corner.
+# Read the routed database with the constraints of one mode and one corner.
 # With one corner loaded, a divided clock takes that corner's latency up to
-# its divider, as sign-off sees it.
+# its divider, as sign-off sees it. Hold is repaired in each sign-off mode,
+# because in shift the divided trees get clk_scan without the dividers'
+# delay, so their hold skew differs from func.
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 set ::env(TRANENT_CORNER) $eco_corner
+if {$eco_mode ne "flow"} {
+  set ::env(SIGNOFF_MODE) $eco_mode
+}
 read_sdc [file join [file dirname [info script]] .. .. constraints tranent_dpd.sdc]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
@@ -49,10 +56,10 @@ proc timing_summary {label} {
   note [format "%-8s setup WNS %8s ps TNS %10s ps, hold WNS %8s ps TNS %10s ps" $label {*}$figures]
 }
 
-extract ${round}_before
+extract ${name}_before
 timing_summary before
-report_checks -path_delay max -group_path_count 5 -format end -digits 1 > $::env(REPORTS_DIR)/5_4_eco_${round}_before_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format end -digits 1 > $::env(REPORTS_DIR)/5_4_eco_${round}_before_hold.rpt
+report_checks -path_delay max -group_path_count 5 -format end -digits 1 > $::env(REPORTS_DIR)/5_4_eco_${name}_before_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end -digits 1 > $::env(REPORTS_DIR)/5_4_eco_${name}_before_hold.rpt
 
 # Record every cell and connection before the repair
 remove_fillers
@@ -161,17 +168,17 @@ note "[llength $changed] new or resized cells, [llength $moved] moved, $removed 
 
 # Route the changes in detail, with the flow's settings, unless the round
 # changed nothing
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$name.rpt
 if {[llength $changed] || [array size touched]} {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt -verbose 1]
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${name}_drc.rpt -verbose 1]
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
   detailed_route {*}$route_args
   if {![design_is_routed]} {
-    error "eco: unrouted nets after the $round round"
+    error "eco: unrouted nets after the $name round"
   }
-  set drc [open $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt]
+  set drc [open $::env(REPORTS_DIR)/5_4_eco_${name}_drc.rpt]
   set markers [regexp -all -line {^\s*violation type} [read $drc]]
   close $drc
   note "detailed route left $markers violations"
@@ -183,12 +190,12 @@ check_placement
 global_connect
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 
-# Time the result after the last round. The hold round's start does it for
-# the setup round.
-if {$round eq "hold"} {
-  extract ${round}_after
+# Time the result after the last round. The next round's start does it for
+# the others.
+if {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST)} {
+  extract ${name}_after
   timing_summary after
-  report_checks -path_delay max -group_path_count 5 -format end -digits 1 > $::env(REPORTS_DIR)/5_4_eco_${round}_after_setup.rpt
-  report_checks -path_delay min -group_path_count 5 -format end -digits 1 > $::env(REPORTS_DIR)/5_4_eco_${round}_after_hold.rpt
+  report_checks -path_delay max -group_path_count 5 -format end -digits 1 > $::env(REPORTS_DIR)/5_4_eco_${name}_after_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format end -digits 1 > $::env(REPORTS_DIR)/5_4_eco_${name}_after_hold.rpt
 }
 close $report
