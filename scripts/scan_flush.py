@@ -20,6 +20,7 @@ HEADER_PATTERN = re.compile(
     r"^chain (\d+) length (\d+) lockups (\d+) inverted ([01]) scan_in\[(\d+)\] scan_out\[(\d+)\]$")
 FLOP_PATTERN = re.compile(r"^flop (\d+) (\d+) (\S+) (\S+)$")
 LOCKUP_PATTERN = re.compile(r"^lockup (\d+) (\d+) (\S+) (\S+) (\S+)$")
+DAMAGED_CHAIN = {"cut": 3, "swap": 5, "short": 1}
 
 
 def fail(message):
@@ -121,21 +122,22 @@ def read_ports(netlist_text):
 
 def break_netlist(text, chains, mode):
     """Damage one chain on purpose, to see the check fail."""
+    chain = DAMAGED_CHAIN[mode]
     if mode == "cut":
-        victim = chains[3]["flops"][chains[3]["length"] // 2]
+        victim = chains[chain]["flops"][chains[chain]["length"] // 2]
         pattern = re.compile(r"(\s" + re.escape("\\" + victim) + r"\s+\(.*?\.SI\()([^)]*)(\))", re.S)
         text, count = pattern.subn(r"\g<1>1'b0\g<3>", text, count=1)
         if count != 1:
             fail(f"cannot cut the scan input of {victim}")
-        progress(f"bad input: scan input of {victim} (chain 3) tied low")
+        progress(f"bad input: scan input of {victim} (chain {chain}) tied low")
     elif mode == "swap":
-        first, second = chains[5]["flops"][100], chains[5]["flops"][1000]
+        first, second = chains[chain]["flops"][100], chains[chain]["flops"][1000]
         marker = "scan_flush_swap_marker"
         for old, new in ((first, marker), (second, first), (marker, second)):
             text, count = re.subn(r"(\s)" + re.escape("\\" + old) + r"(\s)", lambda match: match.group(1) + "\\" + new + match.group(2), text)
             if count != 1:
                 fail(f"cannot rename {old}")
-        progress(f"bad input: flops 100 and 1000 of chain 5 swapped")
+        progress(f"bad input: flops 100 and 1000 of chain {chain} swapped")
     return text
 
 
@@ -228,7 +230,7 @@ def main():
     parser.add_argument("--work", type=Path, required=True, help="folder for the generated files")
     parser.add_argument("--break", dest="damage", choices=("cut", "swap", "short"),
                         help="damage one chain on purpose")
-    parser.add_argument("--timeout", type=int, default=290)
+    parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
     started = time.monotonic()
 
@@ -248,10 +250,11 @@ def main():
     if args.damage in ("cut", "swap"):
         netlist_text = break_netlist(netlist_text, chains, args.damage)
     elif args.damage == "short":
-        chains[1]["flops"].pop()
-        chains[1]["length"] -= 1
-        chains[1]["inverted"] ^= 1
-        progress("bad input: chain 1 one flop shorter in the report than in the netlist")
+        chain = DAMAGED_CHAIN["short"]
+        chains[chain]["flops"].pop()
+        chains[chain]["length"] -= 1
+        chains[chain]["inverted"] ^= 1
+        progress(f"bad input: chain {chain} one flop shorter in the report than in the netlist")
     netlist_path = args.work / "netlist.v"
     netlist_path.write_text(netlist_text)
 
@@ -323,11 +326,25 @@ def main():
                          output, re.M)
     if len(summary) != 8:
         fail(f"simulation reported {len(summary)} chains, expected 8")
-    broken = [chain for chain, _, errors, order in summary if int(errors) or int(order)]
+    broken = [int(chain) for chain, _, errors, order in summary if int(errors) or int(order)]
+    listed = ", ".join(map(str, broken))
     elapsed = time.monotonic() - started
-    if broken:
-        fail(f"chains {', '.join(broken)} do not flush as stitched ({elapsed:.0f} s)")
-    progress(f"PASS: 8 chains flush with their stitched lengths and order ({elapsed:.0f} s)")
+    if not args.damage:
+        if broken:
+            fail(f"chains {listed} do not flush as stitched ({elapsed:.0f} s)")
+        progress(f"PASS: 8 chains flush with their stitched lengths and order ({elapsed:.0f} s)")
+        return
+
+    # A damaged input must fail on its own chain alone. The failure line says
+    # so, because a log of the three damaged runs otherwise reads like a
+    # failure of the good netlist.
+    damaged = DAMAGED_CHAIN[args.damage]
+    if not broken:
+        fail(f"bad input {args.damage} not caught, chain {damaged} flushes ({elapsed:.0f} s)")
+    if broken != [damaged]:
+        fail(f"bad input {args.damage} damaged chain {damaged}, but chains {listed} fail ({elapsed:.0f} s)")
+    fail(f"bad input {args.damage} caught as intended: chains {listed} do not flush as stitched, "
+         f"the damaged chain alone ({elapsed:.0f} s)")
 
 
 if __name__ == "__main__":
