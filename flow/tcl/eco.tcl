@@ -31,9 +31,7 @@ set ::env(TRANENT_CORNER) $eco_corner
 if {$eco_mode ne "flow"} {
   set ::env(SIGNOFF_MODE) $eco_mode
 }
-read_sdc [file join [file dirname [info script]] .. .. constraints tranent_dpd.sdc]
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -57,6 +55,15 @@ proc timing_summary {label} {
 }
 
 extract ${name}_before
+
+# Read the constraints once the parasitics are in, and tell them that the
+# tree is built, so that the port budgets count from the mean clock arrival
+# at the port registers. Without it the inputs launch at the ideal edge, and
+# the first trial read hold misses of up to 271 ps at the ports that
+# sign-off does not see.
+set ::clock_tree_built 1
+read_sdc [file join [file dirname [info script]] .. .. constraints tranent_dpd.sdc]
+set_propagated_clock [all_clocks]
 timing_summary before
 report_checks -path_delay max -group_path_count 5 -format end -digits 1 > $::env(REPORTS_DIR)/5_4_eco_${name}_before_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format end -digits 1 > $::env(REPORTS_DIR)/5_4_eco_${name}_before_hold.rpt
