@@ -28,9 +28,21 @@ foreach clock $ratio_clocks {
 }
 puts "$label: [array size cell_clock] registers and macros on the three clocks"
 
+# The scan flop's own mux deselects SI while the mode holds SE at 0, yet the
+# library keeps unconditional SI checks, so STA still sees the chain's
+# lockup path. Such a pair carries no data in mode func and is left out.
+proc is_held_scan_input {pin} {
+  if {[get_property $pin lib_pin_name] ne "SI"} {
+    return 0
+  }
+  set enable [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == SE"]
+  expr {[llength $enable] == 1 && [sta::pin_sim_logic_value $enable] eq "0"}
+}
+
 # Trace the fanin and fanout of every register on the divided clocks
 set divided [all_registers -clock [get_clocks {clk_smp clk_obs}] -cells]
 set crossings {}
+set held {}
 foreach cell_object $divided {
   set cell [get_full_name $cell_object]
   set own $cell_clock($cell)
@@ -44,7 +56,12 @@ foreach cell_object $divided {
       }
       set start_cell [get_full_name [get_cells -of_objects $start]]
       if {[info exists cell_clock($start_cell)] && $cell_clock($start_cell) ne $own} {
-        dict set crossings [list $start_cell [get_full_name $pin]] [list $cell_clock($start_cell) $own $pin [dict get $clock_pin_of $cell]]
+        set pair [list $start_cell [get_full_name $pin]]
+        if {[is_held_scan_input $pin]} {
+          dict set held $pair [list $cell_clock($start_cell) $own]
+        } else {
+          dict set crossings $pair [list $cell_clock($start_cell) $own $pin [dict get $clock_pin_of $cell]]
+        }
       }
     }
   }
@@ -55,12 +72,21 @@ foreach cell_object $divided {
       }
       set end_cell [get_full_name [get_cells -of_objects $end]]
       if {[info exists cell_clock($end_cell)] && $cell_clock($end_cell) ne $own} {
-        dict set crossings [list $cell [get_full_name $end]] [list $own $cell_clock($end_cell) $end [dict get $clock_pin_of $end_cell]]
+        set pair [list $cell [get_full_name $end]]
+        if {[is_held_scan_input $end]} {
+          dict set held $pair [list $own $cell_clock($end_cell)]
+        } else {
+          dict set crossings $pair [list $own $cell_clock($end_cell) $end [dict get $clock_pin_of $end_cell]]
+        }
       }
     }
   }
 }
 puts "$label: [dict size $crossings] start and end pairs cross between the clocks"
+dict for {pair clocks} $held {
+  puts "$label: [lindex $pair 0] ([lindex $clocks 0]) to [lindex $pair 1] ([lindex $clocks 1]) left out, scan_en holds the scan input"
+}
+puts "$label: [dict size $held] pairs into scan inputs held by scan_en"
 
 # Trace registers that no clock reaches into the three clocks, because their paths go untimed
 set unclocked {}
@@ -139,6 +165,9 @@ foreach table [list $setup $hold] kind {setup hold} {
   dict for {clocks found} $table {
     dict for {pair value} $found {
       lassign $value slack end port end_clock_pin start
+      if {!$port && [is_held_scan_input $end]} {
+        continue
+      }
       if {$port} {
         puts "PORT|$label|$corner|$kind|[join $clocks |]|[join $pair |]|$slack"
         incr port_rows

@@ -8,6 +8,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 RATIO_CASE = ["--netlist", CASES / "ratio_clocks.v", "--top", "ratio_clocks"]
+SCAN_CASE = ["--netlist", CASES / "ratio_scan.v", "--top", "ratio_scan"]
 
 
 def run(script, *arguments):
@@ -35,6 +36,21 @@ def test_cross_ratio_passes_on_balanced_case(tmp_path):
     assert status == 0, output
     assert "cross_ratio: PASS, 8 pairs timed" in output
     assert len((tmp_path / "cross_ratio.csv").read_text().splitlines()) == 9
+
+
+def test_cross_ratio_leaves_out_held_scan_inputs(tmp_path):
+    status, output = run("cross_ratio.py", *SCAN_CASE, "--sdc", CASES / "ratio_scan.sdc",
+                         "--csv", tmp_path / "cross_ratio.csv")
+    assert status == 0, output
+    assert "u_lockup (clk_core) to u_smp_b/SI (clk_smp) left out, scan_en holds the scan input" in output
+    assert "cross_ratio: PASS, 4 pairs timed" in output
+
+
+def test_cross_ratio_fails_on_free_scan_input(tmp_path):
+    status, output = run("cross_ratio.py", *SCAN_CASE, "--sdc", CASES / "ratio_scan_free.sdc",
+                         "--csv", tmp_path / "cross_ratio.csv")
+    assert status == 1, output
+    assert "u_lockup (clk_core) to u_smp_b/SI (clk_smp), startpoint has no check to clk_smp" in output
 
 
 def test_cross_ratio_fails_on_unreadable_database(tmp_path):
