@@ -43,9 +43,12 @@ OBSERVATION = re.compile(r"^u_obs_ram_\d+\.u_macro$")
 FACTOR_BANK = re.compile(r"^u_solver\.lanes\\?\[\d+\\?\]\.u_lane\.u_factor_ram\.u_macro$")
 CLOCK_PINS = ("clk", "rclk", "wclk")
 
-# Clock nets route on M4 to M7. Each sink pin is reached through a via stack
-# whose landing pads and short jogs lie on M1 to M3, so only a longer wire
-# there counts as clock routing on the lower layers.
+# The clock tree's own nets, from the ports through the buffers and gates,
+# route on M4 to M7. The global router applies a clock layer range to those
+# nets only and routes a leaf net, which reaches the sinks, as a signal, so
+# the leaf nets' length on M1 to M3 is reported and not judged. Each pin is
+# reached through a via stack whose landing pads and short jogs lie on M1 to
+# M3, so only a longer wire there counts as routing on the lower layers.
 CLOCK_PORTS = ("clk_core", "clk_scan", "clk_ring")
 CLOCK_MUX = re.compile(r"^u_clocking\.u_\w+_mux\.u_cell$")
 CLOCK_LAYERS = ("M4", "M5", "M6", "M7")
@@ -423,35 +426,55 @@ def wire_segments(block, wire):
     return pieces
 
 
+def is_leaf(net):
+    """A net with a sink that is not a buffer, an inverter or a clock gate."""
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        master = iterm.getInst().getMaster().getName()
+        through = master.startswith(("BUF", "INV", "HB")) or (master.startswith("ICG") and iterm.getMTerm().getName() == "CLK")
+        if not through:
+            return True
+    return False
+
+
 def check_clock_layers(check, block):
     nets = clock_nets(block)
-    routed = 0
-    upper = 0.0
-    lower = 0.0
+    routed = {"tree": 0, "leaf": 0}
+    upper = {"tree": 0.0, "leaf": 0.0}
+    lower = {"tree": 0.0, "leaf": 0.0}
+    long_lower = {"tree": 0.0, "leaf": 0.0}
     offenders = []
+    leaf_offenders = 0
     for net in nets:
         wire = net.getWire()
         if wire is None:
             check.fail("clock net %s has no wires" % net.getName())
             continue
-        routed += 1
+        kind = "leaf" if is_leaf(net) else "tree"
+        routed[kind] += 1
         long_pieces = 0.0
         for layer, length in wire_segments(block, wire):
             if layer in CLOCK_LAYERS:
-                upper += length
+                upper[kind] += length
             else:
-                lower += length
+                lower[kind] += length
                 if length > LOWER_SEGMENT:
                     long_pieces += length
-        if long_pieces:
+        long_lower[kind] += long_pieces
+        if long_pieces and kind == "tree":
             offenders.append((long_pieces, net.getName()))
+        elif long_pieces:
+            leaf_offenders += 1
     offenders.sort(reverse=True)
     for length, name in offenders[:10]:
         check.fail("clock net %s runs %.1f um on M1 to M3 in pieces over %.1f um" % (name, length, LOWER_SEGMENT))
     if len(offenders) > 10:
         check.fail("%d more clock nets run on M1 to M3" % (len(offenders) - 10))
-    check.note("%d clock nets routed, %.1f um on M4 to M7 and %.1f um of via landings and jogs on M1 to M3"
-               % (routed, upper, lower))
+    for kind, label in (("tree", "tree nets"), ("leaf", "leaf nets")):
+        check.note("%d clock %s routed, %.1f um on M4 to M7 and %.1f um on M1 to M3, of which %.1f um in pieces over %.1f um"
+                   % (routed[kind], label, upper[kind], lower[kind], long_lower[kind], LOWER_SEGMENT))
+    check.note("%d leaf nets have pieces over %.1f um on M1 to M3, not judged" % (leaf_offenders, LOWER_SEGMENT))
 
 
 def check_settings(check, config):

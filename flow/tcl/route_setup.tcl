@@ -1,7 +1,9 @@
 # Global route setup
 
-# Route the clock nets on M4 to M7 only, because the tree is sized for
-# upper-metal wires and the lower layers have several times their resistance
+# Route the clock tree on M4 to M7 only, because it is sized for
+# upper-metal wires and the lower layers have several times their resistance.
+# The global router applies the range to the tree's own nets, and routes the
+# leaf nets to the sinks as signals.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7
 puts "route_setup: signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), clocks on M4 to M7"
 
