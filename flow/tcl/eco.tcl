@@ -8,8 +8,8 @@ set eco_corner $::env(CORNERS)
 if {$round ni {setup hold} || $eco_mode ni {flow func shift} || [llength $eco_corner] != 1} {
   error "eco: ECO_ROUND must be setup or hold, ECO_MODE flow, func or shift, and CORNERS one corner, not '$round', '$eco_mode' and '$eco_corner'"
 }
-set name ${round}_$eco_mode
-set report_file $::env(REPORTS_DIR)/5_4_eco_$name.rpt
+set eco_name ${round}_$eco_mode
+set report_file $::env(REPORTS_DIR)/5_4_eco_$eco_name.rpt
 set report [open $report_file w]
 puts $report "ECO round $round in mode $eco_mode at the $eco_corner corner, from $::env(ECO_INPUT)"
 
@@ -54,7 +54,7 @@ proc timing_summary {label} {
   note [format "%-8s setup WNS %8s ps TNS %10s ps, hold WNS %8s ps TNS %10s ps" $label {*}$figures]
 }
 
-extract ${name}_before
+extract ${eco_name}_before
 
 # Read the constraints once the parasitics are in, and tell them that the
 # tree is built, so that the port budgets count from the mean clock arrival
@@ -65,8 +65,8 @@ set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. .. constraints tranent_dpd.sdc]
 set_propagated_clock [all_clocks]
 timing_summary before
-report_checks -path_delay max -group_path_count 5 -format end -digits 1 > $::env(REPORTS_DIR)/5_4_eco_${name}_before_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format end -digits 1 > $::env(REPORTS_DIR)/5_4_eco_${name}_before_hold.rpt
+report_checks -path_delay max -group_path_count 5 -format end -digits 1 > $::env(REPORTS_DIR)/5_4_eco_${eco_name}_before_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end -digits 1 > $::env(REPORTS_DIR)/5_4_eco_${eco_name}_before_hold.rpt
 
 # Record every cell and connection before the repair
 remove_fillers
@@ -177,9 +177,9 @@ note "[llength $changed] new or resized cells, [llength $moved] moved, $removed 
 # runs in a session of its own, because the router needed about 41 GB at 8
 # threads and, with the parasitics and timing of this session loaded beside
 # it, the first trial ran out of the machine's 48 GB.
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$name.rpt
-write_db $::env(RESULTS_DIR)/5_4_eco_${name}_placed.odb
-set changes [open $::env(RESULTS_DIR)/5_4_eco_${name}_placed.changes w]
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$eco_name.rpt
+write_db $::env(RESULTS_DIR)/5_4_eco_${eco_name}_placed.odb
+set changes [open $::env(RESULTS_DIR)/5_4_eco_${eco_name}_placed.changes w]
 puts $changes [expr {[llength $changed] + [array size touched]}]
 close $changes
 close $report
