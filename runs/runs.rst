@@ -193,3 +193,15 @@ Records of the runs that decided something are in this folder.
        layers' own width
      - 1,602 + 310 hold buffers
      - ``full-3.rst``
+   * - ``full-4``
+     - ``5579a5c``, clean clone, ``make signoff``; ECO scripts of
+       ``0f2986f``
+     - detailed route, then sign-off without ECO; the ECO stage stopped
+       on memory in its detailed routing
+     - -10.0 at sign-off (+10.0 at global route)
+     - -0.04
+     - -47.6 in shift, -5.1 in func
+     - 0
+     - 0 after eight passes
+     - 2,415 + 424 hold buffers
+     - ``full-4.rst``
