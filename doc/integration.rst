@@ -32,8 +32,7 @@ stretches the divided clocks by whole ``clk_core`` cycles and sets
 
 Balance the actuators' clocks against the block's ``clk_smp`` sinks and
 the receiver's against its ``clk_obs`` sinks. The insertion delays from
-the ``clk_core`` pin at SS were measured on the tree of run ``cts-3``
-(Clock trees, third structure) with placement parasitics:
+the ``clk_core`` pin at SS are:
 
 .. list-table::
    :header-rows: 1
@@ -44,22 +43,21 @@ the ``clk_core`` pin at SS were measured on the tree of run ``cts-3``
      - Target (ps)
    * - ``clk_core``
      - 14,456
-     - 292.9 to 343.6
+     - 114.1 to 348.7
      - 350
    * - ``clk_smp``
      - 118
-     - 350.1 to 372.4
+     - 340.0 to 358.8
      - 420
    * - ``clk_obs``
      - 67
-     - 335.2 to 376.6
+     - 328.7 to 373.6
      - 420
 
-The same tree read from the global route gave 290.2 to 339.4, 343.4 to
-360.2 and 328.8 to 372.7 ps. The routed block of run ``full-1`` (First full
-sign-off run), which still had the earlier tree, reached 367.9 ps at the
-latest ``clk_core`` sink, 361.9 ps at ``clk_smp`` and 401.7 ps at
-``clk_obs``. The routed figures of the current tree will replace these.
+These are the routed figures of run ``full-4`` (Fourth full run), before its
+ECO stage, with the flow's extraction. The six root-branch registers of
+``u_clocking`` are the ``clk_core`` sinks at 114.1 ps, and the tree's own
+sinks start at 298.8 ps.
 The timing models also carry the ``clk_core`` and ``clk_ring`` insertion
 as clock tree arcs.
 
@@ -192,12 +190,11 @@ at every crossing. The block uses no layer above M7.
 
 The specification allows the block a static drop of 3% of the supply on
 each rail, measured from its M7 pins at SS, and the chip's own grid down to
-those pins comes on top. Sign-off has not measured the drop yet. An
-estimate on the clock-tree database of run ``full-3``, fed over every M7
-strap, gave 1.55% on ``VDD`` and 1.49% on ``VSS``, the worst at the
-register file of lane 1. Fed instead at 16 um points every 50 um on M7, the
-block alone dropped 4.8% and 6.1%, so your M8 and M9 grid must spread the
-current along the straps. For the drop analysis, each 256x64 macro is
+those pins comes on top. Sign-off measured 1.55% (9.8 mV) on the worse rail at 110.3 mW on
+the workload of run ``full-4``, fed over every M7 strap. An estimate on the
+clock-tree database of run ``full-3``, fed at 16 um points every 50 um on
+M7 instead, dropped 4.8% on ``VDD`` and 6.1% on ``VSS``, so your M8 and M9
+grid must spread the current along the straps. For the drop analysis, each 256x64 macro is
 counted at 3 mW, each 256x128 macro at 4.5 mW and each 64x64 register file
 at 2 mW, and these powers are estimates.
 

@@ -117,8 +117,13 @@ under the pending row"). The renamed ring reset entry now passes
 
 ``equiv`` proves the final netlist equal to the synthesized one, and
 ``gatesim`` passes the bench on the final netlist, so the ``rtl`` miss lies
-between the RTL and the names that synthesis gives those arrays. It was
-not traced further in this run.
+between the RTL and the names that synthesis gives those arrays. The
+synthesized netlist names the three 24-bit words of ``u_delay_search.c_i``
+as ``c_i[0][0]`` to ``c_i[0][47]`` and ``c_i[1][0]`` to ``c_i[1][23]``, so
+the register names do not follow the RTL's words, while the sign-off
+command reads the RTL with its own ``read_slang`` and ``memory_map``. The
+fix, keeping the registers' names through synthesis, was not tried in this
+run.
 
 The ECO stage's own extraction agreed with sign-off's on setup (-10.0 ps
 in both) and read hold at SS as +6.7 ps in the flow mode, against +6.7 ps
