@@ -173,13 +173,41 @@ foreach name [array names touched] {
 }
 note "[llength $changed] new or resized cells, [llength $moved] moved, $removed nets removed, [array size touched] nets to route again"
 
-# Save the repaired placement with its incremental guides. Detailed routing
-# runs in a session of its own, because the router needed about 41 GB at 8
-# threads and, with the parasitics and timing of this session loaded beside
-# it, the first trial ran out of the machine's 48 GB.
+# Route the changes in detail, with the flow's settings, unless the round
+# changed nothing. The router stays in this session, because it needs the
+# global routes of every net: from a saved database, with only the changed
+# nets' guides, it reported 1.4 million violations. It works over the whole
+# die, and at 8 threads beside this session's timing data it ran out of the
+# machine's 48 GB, so it runs at fewer threads.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$eco_name.rpt
-write_db $::env(RESULTS_DIR)/5_4_eco_${eco_name}_placed.odb
-set changes [open $::env(RESULTS_DIR)/5_4_eco_${eco_name}_placed.changes w]
-puts $changes [expr {[llength $changed] + [array size touched]}]
-close $changes
+if {[llength $changed] || [array size touched]} {
+  set_thread_count $::env(ECO_ROUTE_THREADS)
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${eco_name}_drc.rpt -verbose 1]
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  detailed_route {*}$route_args
+  if {![design_is_routed]} {
+    error "eco: unrouted nets after the $eco_name round"
+  }
+  set drc [open $::env(REPORTS_DIR)/5_4_eco_${eco_name}_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $drc]]
+  close $drc
+  note "detailed route left $markers violations"
+}
+
+# Fill the rows again and save before extraction, which drops the router's patches
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+
+# Time the result after the last round. The next round's start does it for
+# the others.
+if {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST)} {
+  extract ${eco_name}_after
+  timing_summary after
+  report_checks -path_delay max -group_path_count 5 -format end -digits 1 > $::env(REPORTS_DIR)/5_4_eco_${eco_name}_after_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format end -digits 1 > $::env(REPORTS_DIR)/5_4_eco_${eco_name}_after_hold.rpt
+}
 close $report
