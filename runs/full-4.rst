@@ -3,11 +3,10 @@ Fourth full run
 
 Run ``full-4`` rebuilt the design with ``make signoff`` from a clean clone
 of commit ``5579a5c`` on a new build machine, at 8 threads. The make call
-went through detailed routing. Its ECO stage was then stopped twice by
-faults of the ECO script, which were fixed in ``ce65cb0``, ``723a2b9`` and
-``0f2986f`` (see below), and the stage was started again by hand on the same
-routed database. Every other file that the stages up to detailed routing
-read is the same at those commits.
+went through detailed routing. Its ECO stage then failed three times, on
+faults of the ECO script and on memory (see below), and was started again
+by hand on the same routed database after each fix. The stages up to
+detailed routing read no file that those fixes changed.
 
 .. list-table::
    :header-rows: 1
@@ -60,11 +59,17 @@ and changed 20 cells (2 upsized, 18 to a faster threshold voltage).
 
 The second start was stopped by the kernel in the round's detailed routing,
 at 49 GB, because the router (about 41 GB at 8 threads) ran in the same
-session as the parasitics and timing data. Each round now routes in a
-session of its own at 6 threads (``723a2b9``). The third start found that
-the round's label was overwritten by a loop variable, so the saved
-placement was named after a net (``0f2986f``). The file was renamed and the
-stage went on from there.
+session as the parasitics and timing data. The round was then split so that
+its routing ran in a session of its own from the saved database
+(``723a2b9``; its first try also showed that the round's label was
+overwritten by a loop variable, fixed in ``0f2986f``). That router passed
+10% and 20% of the die with no violation and then reported::
+
+   Completing 30% with 1410342 violations.
+
+at 43.8 GB, because the saved database holds global routes only for the
+nets that the round changed. The split was undone, and the router now runs
+in the repair session at 4 threads (``f01bf66``).
 
 Sign-off of the routed database without ECO
 -------------------------------------------
