@@ -67,9 +67,18 @@ overwritten by a loop variable, fixed in ``0f2986f``). That router passed
 
    Completing 30% with 1410342 violations.
 
-at 43.8 GB, because the saved database holds global routes only for the
-nets that the round changed. The split was undone, and the router now runs
-in the repair session at 4 threads (``f01bf66``).
+at 43.8 GB. The split was undone, and the router ran in the repair session
+again at 4 threads (``f01bf66``), on the same 20 changed cells and 57 nets.
+It passed 10% and 20% of the die with no violation too, and then reported
+exactly the same count::
+
+   Completing 30% with 1410342 violations.
+   elapsed time = 00:15:43, memory = 46752.05 (MB).
+
+It was stopped there, close to the machine's memory. The count is a
+property of the routed database or of the router's incremental mode on it,
+not of the split, and its cause is not found yet. The router's report of
+the violations was not written before the stop.
 
 Sign-off of the routed database without ECO
 -------------------------------------------

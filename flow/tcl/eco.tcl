@@ -174,11 +174,9 @@ foreach name [array names touched] {
 note "[llength $changed] new or resized cells, [llength $moved] moved, $removed nets removed, [array size touched] nets to route again"
 
 # Route the changes in detail, with the flow's settings, unless the round
-# changed nothing. The router stays in this session, because it needs the
-# global routes of every net: from a saved database, with only the changed
-# nets' guides, it reported 1.4 million violations. It works over the whole
-# die, and at 8 threads beside this session's timing data it ran out of the
-# machine's 48 GB, so it runs at fewer threads.
+# changed nothing. The router works over the whole die, and at 8 threads
+# beside this session's timing data it ran out of the machine's 48 GB, so it
+# runs at fewer threads.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$eco_name.rpt
 if {[llength $changed] || [array size touched]} {
   set_thread_count $::env(ECO_ROUTE_THREADS)
