@@ -196,8 +196,8 @@ Records of the runs that decided something are in this folder.
    * - ``full-4``
      - ``5579a5c``, clean clone, ``make signoff``; ECO scripts of
        ``0f2986f``
-     - detailed route, then sign-off without ECO; the ECO stage stopped
-       on memory in its detailed routing
+     - detailed route, then sign-off without ECO; the ECO stage's
+       routing stopped on memory, then at 1,410,342 violations
      - -10.0 at sign-off (+10.0 at global route)
      - -0.04
      - -47.6 in shift, -5.1 in func
