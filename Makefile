@@ -68,20 +68,23 @@ route:
 
 # Repair the routed and filled database against its extracted parasitics.
 # Setup at the slow corner in the flow mode, then hold at the fast corner in
-# shift and in func, each in a session with that corner and mode alone. The
-# router of each round runs at ECO_ROUTE_THREADS. The stage reads
+# shift and in func, each in a session with that corner and mode alone. Each
+# round places its changes and routes them globally, and one detailed route
+# in a session of its own follows the last. The stage reads
 # 5_3_fillcell.odb and writes 5_route.odb, so it can run again.
-ECO_ROUTE_THREADS ?= 4
-ECO_ROUND = ECO_ROUND=$(1) ECO_MODE=$(2) ECO_LAST=$(6) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) $(ORFS) run \
+ECO_ROUND = ECO_ROUND=$(1) ECO_MODE=$(2) $(ORFS) run \
   RUN_SCRIPT=$(PROJECT_DIR)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2) CORNERS=$(3) \
   ECO_INPUT=$(4) ECO_OUTPUT=$(5)
 eco:
-	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_setup.odb $(RESULTS)/5_4_eco_shift.odb
-	$(call ECO_ROUND,setup,flow,slow,5_3_fillcell.odb,5_4_eco_setup.odb,0)
+	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_*.odb
+	$(call ECO_ROUND,setup,flow,slow,5_3_fillcell.odb,5_4_eco_setup.odb)
 	test -s $(RESULTS)/5_4_eco_setup.odb
-	$(call ECO_ROUND,hold,shift,fast,5_4_eco_setup.odb,5_4_eco_shift.odb,0)
+	$(call ECO_ROUND,hold,shift,fast,5_4_eco_setup.odb,5_4_eco_shift.odb)
 	test -s $(RESULTS)/5_4_eco_shift.odb
-	$(call ECO_ROUND,hold,func,fast,5_4_eco_shift.odb,5_route.odb,1)
+	$(call ECO_ROUND,hold,func,fast,5_4_eco_shift.odb,5_4_eco_func.odb)
+	test -s $(RESULTS)/5_4_eco_func.odb
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/tcl/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
+	  ECO_INPUT=5_4_eco_func.odb ECO_OUTPUT=5_route.odb
 	test -s $(RESULTS)/5_route.odb
 
 final:

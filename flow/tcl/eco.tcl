@@ -54,6 +54,9 @@ proc timing_summary {label} {
   note [format "%-8s setup WNS %8s ps TNS %10s ps, hold WNS %8s ps TNS %10s ps" $label {*}$figures]
 }
 
+# Extract the routed wires. Nets that an earlier round changed have no
+# wires until eco_route.tcl routes them, so they are timed without wire
+# load. At the fast corner that makes their hold look worse, never better.
 extract ${eco_name}_before
 
 # Read the constraints once the parasitics are in, and tell them that the
@@ -100,11 +103,39 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7
 global_route -start_incremental
 
+# Delay the scan leg of the divided root muxes. In shift these muxes take
+# clk_scan straight from the port, while in func their clock comes through a
+# divider register, so without the register's delay the divided trees run
+# about 60 ps ahead of clk_core and every path from them into clk_core needs
+# hold buffers (2,313 on full-4). A buffer chain on the scan leg gives it the
+# delay of the divider leg, which in shift is a data path from clk_scan.
+if {$eco_mode eq "shift"} {
+  set leg_buffer BUFx2_ASAP7_75t_L
+  foreach mux {u_smp_mux u_obs_mux} {
+    set cell u_clocking.$mux.u_cell
+    set box [[$block findInst $cell] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set gap [expr {[get_property [get_pins $cell/A1] arrival_max_rise] - [get_property [get_pins $cell/B1] arrival_max_rise]}]
+    note "$mux scan leg [format %.1f $gap] ps ahead of the divider leg"
+    set stage 10.0
+    set count 0
+    while {$gap > $stage / 2 && $count < 12} {
+      insert_buffer -buffer_cell $leg_buffer -load_pins [get_pins $cell/B1] -location $location \
+        -buffer_name ${mux}_scan_delay_$count -net_name ${mux}_scan_delay_$count
+      set new_gap [expr {[get_property [get_pins $cell/A1] arrival_max_rise] - [get_property [get_pins $cell/B1] arrival_max_rise]}]
+      set stage [expr {$gap - $new_gap}]
+      set gap $new_gap
+      incr count
+    }
+    note "$mux scan leg: $count buffers, [format %.1f $gap] ps left"
+  }
+}
+
 # Repair at this round's corner. The slow round repairs slew, setup and
-# then its own hold misses, and keeps the flow's hold buffers. Both rounds
-# leave margin for sign-off's own extraction.
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+# then its own hold misses, and keeps the flow's hold buffers. The margins
+# cover the detailed route that follows, which routes every net again.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
 if {$round eq "setup"} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100
@@ -112,6 +143,7 @@ if {$round eq "setup"} {
 } else {
   repair_timing -hold -hold_margin $hold_margin
 }
+timing_summary repaired
 
 # Legalize only the new and resized cells
 set changed {}
@@ -173,39 +205,9 @@ foreach name [array names touched] {
 }
 note "[llength $changed] new or resized cells, [llength $moved] moved, $removed nets removed, [array size touched] nets to route again"
 
-# Route the changes in detail, with the flow's settings, unless the round
-# changed nothing. The router works over the whole die, and at 8 threads
-# beside this session's timing data it ran out of the machine's 48 GB, so it
-# runs at fewer threads.
+# Route the changes globally and save. The detailed route of all rounds
+# together follows in a session of its own (eco_route.tcl).
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$eco_name.rpt
-if {[llength $changed] || [array size touched]} {
-  set_thread_count $::env(ECO_ROUTE_THREADS)
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${eco_name}_drc.rpt -verbose 1]
-  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  }
-  detailed_route {*}$route_args
-  if {![design_is_routed]} {
-    error "eco: unrouted nets after the $eco_name round"
-  }
-  set drc [open $::env(REPORTS_DIR)/5_4_eco_${eco_name}_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $drc]]
-  close $drc
-  note "detailed route left $markers violations"
-}
-
-# Fill the rows again and save before extraction, which drops the router's patches
-filler_placement $::env(FILL_CELLS)
 check_placement
-global_connect
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
-
-# Time the result after the last round. The next round's start does it for
-# the others.
-if {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST)} {
-  extract ${eco_name}_after
-  timing_summary after
-  report_checks -path_delay max -group_path_count 5 -format end -digits 1 > $::env(REPORTS_DIR)/5_4_eco_${eco_name}_after_setup.rpt
-  report_checks -path_delay min -group_path_count 5 -format end -digits 1 > $::env(REPORTS_DIR)/5_4_eco_${eco_name}_after_hold.rpt
-}
 close $report
