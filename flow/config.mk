@@ -32,6 +32,10 @@ export ABC_AREA = 0
 # The root and seed tables are 256-entry constant arrays that map to logic
 export SYNTH_MEMORY_MAX_BITS = 8192
 
+# Unpacked register arrays become flops a word each before synthesis, so
+# that their flops keep the RTL's names
+export SYNTH_CANONICALIZE_TCL = $(FLOW_TCL_DIR)/register_arrays.tcl
+
 # Floorplan
 
 # ABC buffers high-fanout nets as chains of BUFx2, so they are removed and
