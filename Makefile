@@ -63,8 +63,13 @@ cts:
 global-route:
 	$(ORFS) do-5_1_grt
 
+# The ECO stage removes every signal wire and routes again from the guides,
+# so the flow's own detailed route only has to give it wires to extract. Its
+# first pass connects every net, with local violations that the ECO's route
+# clears, and saves about an hour against a full route.
+ROUTE_PASSES ?= 1
 route:
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DETAILED_ROUTE_END_ITERATION=$(ROUTE_PASSES)
 
 # Repair the routed and filled database against its extracted parasitics.
 # Setup at the slow corner in the flow mode, then hold at the fast corner in
@@ -102,10 +107,11 @@ VIEWS_DB ?= $(RESULTS)/6_final.odb
 VIEWS_NETLIST ?= $(RESULTS)/6_final.v
 VIEWS_GDS ?= $(RESULTS)/6_final.gds
 VIEWS_PARASITICS ?= extract
+VIEWS_MAKE_GDS ?= 1
 VIEWS_THREADS ?= 4
 .PHONY: views views-check
 views:
-	$(if $(filter $(RESULTS)/6_final.gds,$(VIEWS_GDS)),$(ORFS) do-gds)
+	$(if $(and $(filter 1,$(VIEWS_MAKE_GDS)),$(filter $(RESULTS)/6_final.gds,$(VIEWS_GDS))),$(ORFS) do-gds)
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/logs
 	for mode in func shift; do \
@@ -211,9 +217,10 @@ model-tests:
 signoff-function:
 	signoff run signoff/tranent_dpd.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff-function
 
-# Full sign-off from a clean checkout: the flow to GDS, the views, the
-# sign-off command and the project's own checks. Every check runs, and the
-# target fails if any of them failed.
+# Full sign-off from a clean checkout: the flow to GDS, then the sign-off
+# command beside the views and the project's own checks. Every check runs,
+# and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 11
 FINAL_CHECKS := check-floorplan cross-ratio clock-report reset-x scan-flush test-scan-flush
 FINAL_ARGS := CHECK_DB=$(RESULTS)/6_final.odb CHECK_FLAGS=--routed CLOCK_DB=$(RESULTS)/6_final.odb \
   CLOCK_SPEF_SLOW=$(RESULTS)/6_final.spef CLOCK_SPEF_FAST=$(RESULTS)/6_final.spef \
@@ -221,10 +228,14 @@ FINAL_ARGS := CHECK_DB=$(RESULTS)/6_final.odb CHECK_FLAGS=--routed CLOCK_DB=$(RE
 .PHONY: signoff own-checks
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) -j1 synth floorplan place cts global-route route eco final views
+	$(MAKE) -j1 synth floorplan place cts global-route route eco final gds
 	status=0; \
-	signoff run signoff/tranent_dpd.toml -j $(NUM_CORES) --record || status=1; \
+	signoff run signoff/tranent_dpd.toml -j $(SIGNOFF_JOBS) --record > build/signoff.log 2>&1 & signoff_job=$$!; \
+	$(MAKE) views VIEWS_THREADS=2 VIEWS_MAKE_GDS=0 || status=1; \
+	$(MAKE) views-check VIEWS_THREADS=2 || status=1; \
 	$(MAKE) own-checks || status=1; \
+	wait $$signoff_job || status=1; \
+	tail -40 build/signoff.log; \
 	exit $$status
 
 own-checks:
