@@ -319,8 +319,8 @@ def scan_loads(net):
     return found
 
 
-def follow_buffers(net, kinds=("BUF", "AND2")):
-    """Nets reached through buffers, and from a port also through its scan gate."""
+def follow_buffers(net, kinds=("BUF", "HB", "AND2")):
+    """Nets reached through buffers and delay cells, and from a port also through its scan gate."""
     nets = [net]
     for iterm in net.getITerms():
         inst = iterm.getInst()
@@ -361,8 +361,8 @@ def check_scan(check, block):
             if output is None or output.getNet() is None:
                 break
 
-            # Follow the hold buffers that the repairs put into the chain
-            loads = [load for net in follow_buffers(output.getNet(), ("BUF",)) for load in scan_loads(net)]
+            # Follow the hold buffers and delay cells that the repairs put into the chain
+            loads = [load for net in follow_buffers(output.getNet(), ("BUF", "HB")) for load in scan_loads(net)]
         if len(loads) != 1 or not loads[0].getInst().getName().startswith("scan_out_gate"):
             check.fail("chain %d breaks after %d flops" % (chain, length))
         elif last is not None and FIRST_STAGE.search(last.getName()):

@@ -131,6 +131,11 @@ if {$eco_mode eq "shift"} {
   }
 }
 
+# Keep the repair to the cells that the flow itself uses. The flow's stages
+# set this list, and without it the shift round of full-4 took 2,197
+# HB4xp67 delay cells that the platform bars.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Repair at this round's corner. The slow round repairs slew, setup and
 # then its own hold misses, and keeps the flow's hold buffers. The margins
 # cover the detailed route that follows, which routes every net again.
