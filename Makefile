@@ -71,25 +71,31 @@ ROUTE_PASSES ?= 1
 route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DETAILED_ROUTE_END_ITERATION=$(ROUTE_PASSES)
 
-# Repair the routed and filled database against its extracted parasitics.
-# Setup at the slow corner in the flow mode, then hold at the fast corner in
-# shift and in func, each in a session with that corner and mode alone. Each
-# round places its changes and routes them globally, and one detailed route
-# in a session of its own follows the last. The stage reads
+# Repair the routed and filled database against its extracted parasitics,
+# each round in a session with one corner and one mode: hold in shift at the
+# fast and the slow corner, hold in func at the fast corner, and last setup
+# at the slow corner in the flow mode, so that it times the hold buffers
+# too. Each round places its changes and routes them globally, and one
+# detailed route in a session of its own follows the last. The stage reads
 # 5_3_fillcell.odb and writes 5_route.odb, so it can run again.
 ECO_ROUND = ECO_ROUND=$(1) ECO_MODE=$(2) $(ORFS) run \
-  RUN_SCRIPT=$(PROJECT_DIR)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2) CORNERS=$(3) \
+  RUN_SCRIPT=$(PROJECT_DIR)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2)_$(3) CORNERS=$(3) \
   ECO_INPUT=$(4) ECO_OUTPUT=$(5)
-eco:
+.PHONY: eco-rounds
+eco-rounds:
 	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_*.odb
-	$(call ECO_ROUND,setup,flow,slow,5_3_fillcell.odb,5_4_eco_setup.odb)
+	$(call ECO_ROUND,hold,shift,fast,5_3_fillcell.odb,5_4_eco_shift_fast.odb)
+	test -s $(RESULTS)/5_4_eco_shift_fast.odb
+	$(call ECO_ROUND,hold,shift,slow,5_4_eco_shift_fast.odb,5_4_eco_shift_slow.odb)
+	test -s $(RESULTS)/5_4_eco_shift_slow.odb
+	$(call ECO_ROUND,hold,func,fast,5_4_eco_shift_slow.odb,5_4_eco_func_fast.odb)
+	test -s $(RESULTS)/5_4_eco_func_fast.odb
+	$(call ECO_ROUND,setup,flow,slow,5_4_eco_func_fast.odb,5_4_eco_setup.odb)
 	test -s $(RESULTS)/5_4_eco_setup.odb
-	$(call ECO_ROUND,hold,shift,fast,5_4_eco_setup.odb,5_4_eco_shift.odb)
-	test -s $(RESULTS)/5_4_eco_shift.odb
-	$(call ECO_ROUND,hold,func,fast,5_4_eco_shift.odb,5_4_eco_func.odb)
-	test -s $(RESULTS)/5_4_eco_func.odb
+
+eco: eco-rounds
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/tcl/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
-	  ECO_INPUT=5_4_eco_func.odb ECO_OUTPUT=5_route.odb
+	  ECO_INPUT=5_4_eco_setup.odb ECO_OUTPUT=5_route.odb
 	test -s $(RESULTS)/5_route.odb
 
 final:

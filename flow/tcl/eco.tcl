@@ -8,7 +8,7 @@ set eco_corner $::env(CORNERS)
 if {$round ni {setup hold} || $eco_mode ni {flow func shift} || [llength $eco_corner] != 1} {
   error "eco: ECO_ROUND must be setup or hold, ECO_MODE flow, func or shift, and CORNERS one corner, not '$round', '$eco_mode' and '$eco_corner'"
 }
-set eco_name ${round}_$eco_mode
+set eco_name ${round}_${eco_mode}_$eco_corner
 set report_file $::env(REPORTS_DIR)/5_4_eco_$eco_name.rpt
 set report [open $report_file w]
 puts $report "ECO round $round in mode $eco_mode at the $eco_corner corner, from $::env(ECO_INPUT)"
@@ -129,6 +129,14 @@ if {$eco_mode eq "shift"} {
     }
     note "$mux scan leg: $count buffers, [format %.1f $gap] ps left"
   }
+
+  # Read the constraints again, because the port budgets follow the mean
+  # clock arrival at the port registers, which the scan legs moved. With the
+  # budgets of the first read, full-4 left 53 input hold misses of up to
+  # -90.8 ps at SS in shift that the round did not see.
+  read_sdc [file join [file dirname [info script]] .. .. constraints tranent_dpd.sdc]
+  set_propagated_clock [all_clocks]
+  timing_summary legs
 }
 
 # Keep the repair to the cells that the flow itself uses. The flow's stages
@@ -138,8 +146,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Repair at this round's corner. The slow round repairs slew, setup and
 # then its own hold misses, and keeps the flow's hold buffers. The margins
-# cover the detailed route that follows, which routes every net again.
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
+# cover the detailed route that follows, which routes every net again. On
+# full-4 a setup margin of 10 ps left one path at -6.7 ps after that route.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 20}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
 if {$round eq "setup"} {
   repair_design -slew_margin 10 -cap_margin 10
