@@ -43,21 +43,22 @@ the ``clk_core`` pin at SS are:
      - Target (ps)
    * - ``clk_core``
      - 14,456
-     - 114.1 to 348.7
+     - 114.2 to 350.5
      - 350
    * - ``clk_smp``
      - 118
-     - 340.0 to 358.8
+     - 341.2 to 360.2
      - 420
    * - ``clk_obs``
      - 67
-     - 328.7 to 373.6
+     - 329.0 to 374.0
      - 420
 
-These are the routed figures of run ``full-4`` (Fourth full run), before its
+These are the routed figures of run ``full-4`` (Fourth full run) after its
 ECO stage, with the flow's extraction. The six root-branch registers of
-``u_clocking`` are the ``clk_core`` sinks at 114.1 ps, and the tree's own
-sinks start at 298.8 ps.
+``u_clocking`` are the ``clk_core`` sinks at 114.2 to 114.6 ps, and the
+tree's own sinks start at 300.2 ps. Eleven ``clk_core`` sinks lie over the
+350 ps target, the latest by 0.5 ps, so the block misses it there.
 The timing models also carry the ``clk_core`` and ``clk_ring`` insertion
 as clock tree arcs.
 
@@ -140,9 +141,13 @@ paths of ``clk_core``: 2 cycles of setup and 1 of hold for the north ports,
 north input gets one ``clk_core`` cycle where it has two.
 
 The setup, hold and clock-to-output of the ports at SS and FF are printed
-by ``make views-check`` for each corner and mode. No routed block with the
-current tree has been through it yet, so the first measured figures will
-come from the next full run.
+by ``make views-check`` for each corner and mode. On the routed block of
+run ``full-4`` after its ECO, every input figure of the models lies within
+0.01 ps of the netlist's own timing, but the latest clock-to-output of six
+coefficient-stream figures lies 10.1 to 22.8 ps below it (``coef_index[3]``
+in ``func`` at FF: 332.8 ps in the model, 355.6 ps in the netlist). Until
+this is fixed, add 25 ps to the models' ``coef_*`` clock-to-output when
+you time setup at the actuators.
 
 Test
 ----

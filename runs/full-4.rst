@@ -6,7 +6,11 @@ of commit ``5579a5c`` on a new build machine, at 8 threads. The make call
 went through detailed routing. Its ECO stage then failed three times, on
 faults of the ECO script and on memory (see below), and was started again
 by hand on the same routed database after each fix. The stages up to
-detailed routing read no file that those fixes changed.
+detailed routing read no file that those fixes changed. In a later working
+session the ECO stage of ``f162c7a`` ran through on that database, and the
+final stage, the sign-off command, the views and the project's own checks
+followed by hand in the checkout at ``2947717``. So the figures after the
+ECO come from one routed database, but not from one ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -75,10 +79,90 @@ exactly the same count::
    Completing 30% with 1410342 violations.
    elapsed time = 00:15:43, memory = 46752.05 (MB).
 
-It was stopped there, close to the machine's memory. The count is a
-property of the routed database or of the router's incremental mode on it,
-not of the split, and its cause is not found yet. The router's report of
-the violations was not written before the stop.
+It was stopped there, close to the machine's memory.
+
+Both routers had read every net's guide (1,102,737 guides) and assigned
+track pieces to the whole design (510,012 vertical and 356,441 horizontal),
+as the flow's own detailed route does from an empty database. Started on a
+saved routed database, the router keeps the old wires as fixed shapes and
+routes every net again beside them, and the two sets collide wherever the
+first workers commit. It has no incremental mode in a new session.
+
+ECO stage, second form
+----------------------
+
+The stage now runs its three rounds without detailed routing (``f162c7a``).
+Each round places its changes and routes them globally, and removes the
+wires of every net whose pins changed or moved, so a later round times those
+nets without wire load, which makes hold at FF look worse and never better.
+A last session (``eco_route.tcl``) removes every signal wire, keeps the
+guides, and routes the design in detail with the flow's settings at 8
+threads. The margins are 10 ps for setup and 8 ps for hold, because the
+route that follows is a new one.
+
+The first start of this form showed the shift round adding 2,313 hold
+buffers for 2,513 endpoints below the margin. The clock probe on the
+sign-off parasitics gave the cause of the largest misses. In ``shift`` the
+root muxes of ``clk_smp`` and ``clk_obs`` take ``clk_scan`` straight from
+the port, while in ``func`` their clock comes through a divider register, so
+at FF their trees ran about 62 ps ahead of ``clk_core``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks at FF (ps)
+     - ``func`` mean
+     - ``shift`` mean
+   * - ``clk_core``, 14,456
+     - 223.4
+     - 222.0
+   * - ``clk_smp``, 118
+     - 232.2
+     - 170.4
+   * - ``clk_obs``, 67
+     - 243.7
+     - 180.5
+   * - ``clk_ring``, 206
+     - 98.0
+     - 138.4
+
+The shift round now delays the scan leg of those two muxes by a chain of
+``BUFx2`` cells until it matches the divider leg, which in ``shift`` is a
+data path from ``clk_scan``. The stage was stopped and started again from
+its first round::
+
+   u_smp_mux scan leg 60.8 ps ahead of the divider leg
+   u_smp_mux scan leg: 9 buffers, -4.2 ps left
+   u_obs_mux scan leg 62.2 ps ahead of the divider leg
+   u_obs_mux scan leg: 9 buffers, -4.1 ps left
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before (own extraction)
+     - Changes
+   * - setup, SS, flow mode
+     - setup -10.0 ps (TNS -44.8 ps), hold +6.7 ps
+     - 16 cells resized, 45 nets; setup +11.6 ps after repair
+   * - hold, FF, ``shift``
+     - hold -47.6 ps (TNS -10,379 ps)
+     - 18 scan-leg buffers, 2,173 hold buffers (2,194 endpoints below
+       8 ps), 4,307 nets
+   * - hold, FF, ``func``
+     - hold -5.7 ps (TNS -7.6 ps)
+     - 21 hold buffers, 40 nets
+   * - detailed route
+     - 120,555 nets without wires
+     - 0 violations after 8 passes (34,358, 4,120, 2,580, 51, 5, 5, 7,
+       0), 1 h 33 min, peak 41.2 GB
+
+The stage took 1 h 50 min, of which the rounds took 10 minutes. The own
+extraction read the same worst slack as sign-off before the ECO: setup
+-10.0 ps at SS and hold -47.6 ps at FF in ``shift``. Most of the shift
+round's endpoints lay between 0 and 8 ps, inside the margin, so the delay
+of the scan legs removed only 319 of them. The ``clk_ring`` tree still runs
+84 ps ahead of ``clk_core`` in ``shift`` and is left to hold buffers.
 
 Sign-off of the routed database without ECO
 -------------------------------------------
@@ -205,8 +289,157 @@ were unchanged (``clk_core`` 162.1 to 466.0 ps with the platform's wire
 resistance). The region that ends 5.4 ps late does so after legalization.
 The change was not kept.
 
+Sign-off after the ECO
+----------------------
+
+``signoff run signoff/tranent_dpd.toml -j 10 --record`` on the final
+database after the ECO stage took 71 minutes beside the views and the own
+checks, and gave::
+
+   SIGNOFF FAIL tranent_dpd (not signed off): 25 passed; failed: slack; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The pending file of that checkout held the ``rtl`` row alone, with the
+cause found since, and no ``slack`` row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack``
+     - FAIL, 32 of 36 items: setup -6.7 ps at SS in ``func``, 1 of 31,833
+       endpoints (``u_solver.u_scale.operand_second`` to
+       ``product_sum[50]``); hold in ``shift`` -90.8 ps at SS, -67.9 ps at
+       TT and -54.2 ps at FF, 53 to 57 endpoints, all inputs into the port
+       registers of the divided trees (first ``ref_data[23]`` to
+       ``u_ref_capture.data_q[23]``). Hold in ``func`` passes at every
+       corner, and so does output hold in ``shift``.
+   * - ``rtl``
+     - open, the pending row: 1,389 registers and 47 macro inputs, as
+       before the ECO (the netlist comes from the same synthesis)
+   * - ``ir``
+     - 1.55% (9.75 mV) worst static drop at 110.4 mW, at the register
+       file of lane 1
+   * - ``routing``, ``drc``, ``lvs``
+     - pass; 758,760 um of wire
+   * - ``crossings``, ``clocks``, ``electrical``, ``parasitics``,
+       ``equiv``, ``gatesim``, ``bench``, ``coverage``, ``mutants``,
+       ``goals`` and the other checks
+     - pass; bench chain latency 32,570 cycles and period 30,208 cycles,
+       sweep 1,969 us
+
+The setup path lost at least 18.3 ps between the ECO's setup round and the
+new route: the round repaired to +11.6 ps with the changed nets timed
+without wires, and the two hold rounds then added 2,194 buffers that no
+later setup round timed at SS. The shift input misses came from the scan
+legs. The port budgets follow the mean clock arrival at the port
+registers, the shift round computed them once, before the legs moved the
+divided trees 61 ps later, and so it did not see the misses that sign-off
+sees. ``797980d`` reads the constraints again after the legs, adds a hold
+round in ``shift`` at SS, and moves the setup round to the end with a
+20 ps margin. Its rounds ran on this routed database without the detailed
+route that follows them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before
+     - Changes
+   * - hold, FF, ``shift``
+     - -47.6 ps (TNS -10,383 ps); -43.9 ps (TNS -2,326 ps) with the legs
+       in and the budgets read again
+     - 18 leg buffers and 2,426 cells
+   * - hold, SS, ``shift``
+     - -20.7 ps (TNS -548 ps)
+     - 92 cells
+   * - hold, FF, ``func``
+     - -24.2 ps (TNS -72.5 ps)
+     - 58 cells
+   * - setup, SS, flow mode
+     - setup -9.1 ps (TNS -39.1 ps), hold +18.8 ps
+     - 48 cells; setup +20.1 ps after repair
+
+At SS the slow round found the scan legs 62.9 and 60.2 ps later than the
+divider legs, where at FF they match. The ``BUFx2`` chain slows by about 2.2
+times from FF to SS at its light load, and the divider register by about
+1.4 times, so the legs move the shift imbalance from FF to SS rather than
+removing it. The rounds repair it at both corners.
+
+Own checks after the ECO
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``clock_report``
+     - FAIL: ``clk_core`` 114.2 to 350.5 ps, 11 of 14,456 sinks over
+       350 ps (latest ``u_regfile.snapshot_q[251]``), skew 50.3 ps;
+       ``clk_smp`` 341.2 to 360.2 ps, skew 19.1 ps; ``clk_obs`` 329.0 to
+       374.0 ps, skew 45.1 ps. The new route of the tree took the 1.3 ps
+       left before the ECO.
+   * - ``cross_ratio``
+     - pass: 2,260 pairs timed, worst endpoint skew 47.1 ps at SS and
+       19.6 ps at FF
+   * - ``reset_x``
+     - pass
+   * - ``scan_flush``
+     - pass, 8 chains; the three damaged copies fail on their own chains
+   * - ``cell_counts``
+     - 129,938 cells, 2.6% SLVT, 92.7% LVT, 4.7% RVT; utilization 53.97%
+   * - ``check_floorplan``
+     - fail: the tree net ``clk_core_region_258_out`` has a 3.5 um piece
+       on M1 to M3. The chain walk of ``2947717`` stopped at the ECO's
+       HB4xp67 delay cells; with ``248e160`` it passes 8 chains of 1,853
+       to 1,854 flops on the same database
+   * - ``views-check``
+     - FAIL, 6 of 92 figures: see Views
+
+The ECO session had not set the flow's dont-use list, so its hold rounds
+took 2,197 HB4xp67 delay cells that the platform bars. Detailed routing
+was clean with them, and sign-off's ``structure`` and ``drc`` pass, but
+later rounds keep to the flow's cells (``248e160``).
+
+Cross-ratio summary, from ``cross_ratio``::
+
+   corner launch    capture    pairs  setup WNS   hold WNS  worst skew  over
+   fast   clk_core  clk_obs        1      600.4      185.3         3.3     0
+   fast   clk_core  clk_smp      531      603.7      105.4       -18.5     0
+   fast   clk_obs   clk_core     170      692.4       21.0        16.8     0
+   fast   clk_smp   clk_core     428      644.5       11.3        19.6     0
+   slow   clk_core  clk_obs        1      438.0      286.6       -16.8     0
+   slow   clk_core  clk_smp      531      253.4      214.2       -41.0     0
+   slow   clk_obs   clk_core     170      382.7      122.1        47.1     0
+   slow   clk_smp   clk_core     428      311.7       98.6        40.5     0
+
+Views
+-----
+
+``make views`` wrote the views from the final database after the ECO in
+10 minutes, and ``make views-check`` read them back. Every view was read,
+every pin lies on its edge and layer, and 86 of the 92 port figures lie
+within 10 ps of the netlist's own timing. Six latest clock-to-output
+figures of the coefficient stream do not::
+
+   mode  corner port              figure         model     block    diff
+   func  fast   coef_data[0]      output_max    336.21    346.30  -10.09
+   func  fast   coef_data[31]     output_max    369.00    380.19  -11.19
+   func  fast   coef_index[3]     output_max    332.84    355.63  -22.79
+   func  fast   coef_valid        output_max    404.99    415.18  -10.19
+   func  slow   coef_index[3]     output_max    534.63    552.09  -17.46
+   shift fast   coef_data[0]      output_max    406.06    416.16  -10.10
+
+The models give these ports up to 22.8 ps less clock-to-output than the
+block's own timing at the 10 fF load, so a chip that times against them
+would see optimistic setup at its receivers. Input setup and hold agree to
+0.01 ps. The insertion figures that ``views-check`` prints agree with
+``clock_report``.
+
 Not run
 -------
 
-The hand-off views and ``views-check`` were not written from this run. The
-ECO stage had not finished at the end of the working session.
+No ECO of ``797980d`` was routed, so its rounds' figures above are
+estimates with the changed nets timed without wires. The rounds were not
+followed by sign-off.

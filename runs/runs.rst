@@ -205,3 +205,14 @@ Records of the runs that decided something are in this folder.
      - 0 after eight passes
      - 2,415 + 424 hold buffers
      - ``full-4.rst``
+   * - ``full-4`` ECO
+     - ECO stage of ``f162c7a`` on ``full-4``'s routed database, then
+       final stage and sign-off at ``2947717``
+     - ECO rounds, detailed route from the guides, sign-off (FAIL)
+     - -6.7 at sign-off
+     - -0.007
+     - -90.8 in shift at SS (53 inputs), func passes
+     - 0
+     - 0 after eight passes
+     - 129,938 cells, 2,173 + 21 ECO hold buffers
+     - ``full-4.rst``
