@@ -216,3 +216,13 @@ Records of the runs that decided something are in this folder.
      - 0 after eight passes
      - 129,938 cells, 2,173 + 21 ECO hold buffers
      - ``full-4.rst``
+   * - ``trial-5``
+     - ``2947717``, clean clone, 4 threads
+     - global route, stopped in its hold repair
+     - -10.2 at global route
+     - -0.05
+     - -
+     - 0
+     - -
+     - 3,107 hold buffers at the clock tree
+     - ``trial-5.rst``
