@@ -338,8 +338,12 @@ proc region_late {region} {
 
 # Delay the early regions, so that each ends close to the latest one. The
 # scan clock is held off the muxes, because its arrival is not the one to match.
+# A padded region stops at least 6 ps short of the latest, because
+# legalization and routing moved one such region 5.4 ps past it and it then
+# set the insertion delay.
 set delay_buffer BUFx12_ASAP7_75t_SL
 set delay_step 21.0
+set pad_margin 6.0
 set_case_analysis 0 [get_ports test_mode]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -355,7 +359,7 @@ set latest [tcl::mathfunc::max {*}$lates]
 set delay_count 0
 set tree_prefix clk_core
 foreach region $regions late $lates {
-  set stages [expr {int(($latest - $late) / $delay_step)}]
+  set stages [expr {int(($latest - $late - $pad_margin) / $delay_step)}]
   set input_net [[$region findITerm A] getNet]
   lassign [pin_point [$region findITerm A]] x y
   set load [$region findITerm A]
