@@ -141,13 +141,9 @@ paths of ``clk_core``: 2 cycles of setup and 1 of hold for the north ports,
 north input gets one ``clk_core`` cycle where it has two.
 
 The setup, hold and clock-to-output of the ports at SS and FF are printed
-by ``make views-check`` for each corner and mode. On the routed block of
-run ``full-4`` after its ECO, every input figure of the models lies within
-0.01 ps of the netlist's own timing, but the latest clock-to-output of six
-coefficient-stream figures lies 10.1 to 22.8 ps below it (``coef_index[3]``
-in ``func`` at FF: 332.8 ps in the model, 355.6 ps in the netlist). Until
-this is fixed, add 25 ps to the models' ``coef_*`` clock-to-output when
-you time setup at the actuators.
+by ``make views-check`` for each corner and mode. Every model figure must
+lie within 10 ps of the netlist's own timing at the constraints' 10 fF
+load. The figures of the release run are in its record under ``runs/``.
 
 Test
 ----
@@ -228,8 +224,11 @@ period) from the netlist's own.
 
 Each timing model is written in an OpenROAD session with one corner and one
 mode alone, so that the fast model carries the fast clock-to-output times.
-The models are written without the port driving cell and with unloaded
-outputs, so that the chip adds its own drivers and loads.
+The models are written without the port driving cell, so that the chip
+adds its own drivers. The block is timed at the 10 fF output load before
+each model is written, and every output delay table is then lowered by the
+last driver's own rise over that load, because the model writer places the
+delay at the pin capacitance alone and a reader adds its load on top.
 
 .. list-table::
    :header-rows: 1
@@ -262,10 +261,12 @@ Use the models with propagated clocks. With ideal clocks, OpenSTA takes
 the model's clock tree delay off its clock-to-output arcs. The models carry
 no on-chip-variation derate, while the block's own sign-off derates every
 cell and net by 5%, so apply your own derate to the paths through the
-block. An output arc is the block's delay to the pin without a load plus
-the last driver's own load curve, so where a long net inside the block
-runs to the pin, the arc falls short of the netlist's own timing by the
-extra delay of that net at your load. Each output arc holds the latest
+block. An output arc equals the netlist's own timing at 10 fF. Away from
+that load its slope is the last driver's own load curve, which leaves out
+the resistance of the net to the pin. On the longest such net of run
+``full-4`` (``coef_index[3]``) the arc is about 2.3 ps per fF pessimistic
+below 10 fF and optimistic above it, at FF. The models' output slew is the
+slew at the last driver, not at the pin. Each output arc holds the latest
 clock-to-output only. Time hold at your receivers with the block's earliest
 clock-to-output, which ``make views-check`` prints as ``output_min``.
 

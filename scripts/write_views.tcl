@@ -38,11 +38,6 @@ set ::env(TRANENT_VIEWS) 1
 read_sdc $views/tranent_dpd_$mode.sdc
 puts "views: constraints $views/tranent_dpd_$mode.sdc"
 
-# Unload the outputs before the parasitics come in. With the 10 fF load in
-# force at that point, the clock-to-output arcs came out up to 27 ps from
-# the netlist's own at the same load.
-set_load 0 [all_outputs]
-
 # Extract the corner's parasitics in mode func, and read them back in shift
 set spef $views/tranent_dpd_$corner.spef
 if {$mode eq "shift"} {
@@ -61,6 +56,12 @@ if {$mode eq "shift"} {
 } else {
   error "views: VIEWS_PARASITICS must be extract or placement"
 }
+
+# Time the block once at the constraints' output load. write_timing_model
+# sets the port loads aside, but each output net keeps the reduction made
+# here, so the arcs carry the delay of the block's own output nets at that
+# load. Unloaded, a resistive net to the pin left its arcs up to 23 ps short.
+report_worst_slack -max
 
 # Write the model of the clocks as the constraints define them
 set library tranent_dpd_${mode}_$corner
@@ -114,6 +115,66 @@ if {$mode eq "func"} {
   puts -nonewline $channel $text
   close $channel
 }
+
+# Move each output delay table onto the constraints' load. The writer puts
+# the pin's delay at the pin capacitance alone, while a reader adds its load
+# to that capacitance, so each table is lowered by its own rise over the load.
+proc table_value {indices values cap} {
+  set last [expr {[llength $indices] - 1}]
+  set upper 1
+  while {$upper < $last && $cap > [lindex $indices $upper]} {
+    incr upper
+  }
+  set x0 [lindex $indices $upper-1]
+  set x1 [lindex $indices $upper]
+  set y0 [lindex $values $upper-1]
+  set y1 [lindex $values $upper]
+  return [expr {$y0 + ($cap - $x0) * ($y1 - $y0) / ($x1 - $x0)}]
+}
+set lines {}
+set moved 0
+set direction ""
+set table ""
+foreach line [split [file_text $model] "\n"] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set direction ""
+    set pin_cap ""
+    set table ""
+  } elseif {[regexp {^\s*direction : (\w+);} $line -> direction]} {
+  } elseif {[regexp {^\s*capacitance : (\S+);} $line -> pin_cap]} {
+  } elseif {[regexp {^\s*(cell_rise|cell_fall)\(} $line -> table]} {
+    set indices {}
+  } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]*)"\);} $line -> text]} {
+    set indices [split [string map {" " ""} $text] ,]
+  } elseif {$table ne "" && [regexp {^(\s*)values\("([^"]*)"\);$} $line -> indent text]} {
+    set values [split $text ,]
+    set load 0
+    if {$direction eq "output"} {
+      set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $pin] max]]
+    }
+    if {$load > 0 && [llength $indices] > 1} {
+      if {[llength $values] != [llength $indices] || $pin_cap eq ""} {
+        error "views: $table of $pin has [llength $values] values on [llength $indices] loads, capacitance '$pin_cap'"
+      }
+      set rise [expr {[table_value $indices $values [expr {$pin_cap + $load}]] - [table_value $indices $values $pin_cap]}]
+      set moved_values {}
+      foreach value $values {
+        lappend moved_values [format %.5f [expr {$value - $rise}]]
+      }
+      set line "${indent}values(\"[join $moved_values ,]\");"
+      incr moved
+    }
+    set table ""
+  }
+  lappend lines $line
+}
+if {$moved == 0 && [llength [all_outputs]]} {
+  error "views: no output delay table found in $model"
+}
+set channel [open $model w]
+puts -nonewline $channel [join $lines "\n"]
+close $channel
+puts "views: $moved output delay tables moved to the constraints' load"
 puts "views: $model"
 
 # Write the abstract once. Every layer with shapes is blocked whole, because
