@@ -102,6 +102,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "every flop is swapped to a scan flop after the floorplan and the eight chains are stitched with lockup latches after global placement, so scan_in, scan_out and every flop's scan input exist only in the layout, and scan_en at 0 selects the functional data"
 
+# Registers that synthesis moves, merges or replaces by a constant. What
+# they feed is compared over the random runs.
+[[retimed]]
+registers = ["u_solver.u_rsqrt.normalized"]
+reason = "synthesis merges the register in front of the root and slope tables into the tables' read port and maps it as registers behind the tables (segment_base, segment_slope)"
+
+[[retimed]]
+registers = ["u_solver.norm_tag", "u_solver.lanes*.u_lane.imag_carry"]
+reason = "bit 18 of norm_tag (the kind bit that both kinds it holds share) and bit 0 of each imag_carry (the carry-in of the negated shared product) always load 1, so synthesis replaces them by the constant and they have no partner in the netlist"
+
+[[retimed]]
+registers = ["u_regressor.row_select"]
+reason = "synthesis merges the copies of the one-hot tap select that decode the same rotation and maps them as flops with a synchronous reset"
+
 # Lockup latches of the scan chains
 [[allow]]
 what = "latch"
