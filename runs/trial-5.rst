@@ -45,3 +45,39 @@ has 59 registers without an RTL partner (3 lockups, clock-gate clones, and
 The setup at placement and global route came out 14 and 20 ps worse than
 in ``full-4``. One run does not show whether the synthesis change or the
 placement's own spread is the cause.
+
+The rtl misses by class
+-----------------------
+
+Three more runs of ``signoff run --only rtl`` at 2 jobs on the same
+clock-tree database, and one on a new synthesis, sorted the 457 registers
+into three causes.
+
+- The root and slope tables of ``dpd_rsqrt``. Synthesis merges the
+  register in front of them into the tables' read port and maps it as 55
+  registers behind the tables (``segment_base``, ``segment_slope``), so
+  ``seed_sum`` and ``seed_carry`` (69 registers) have no partner. A
+  synthesis with ``-nordff`` keeps the register in front, and its
+  floorplan netlist left 391 registers, none of them in ``dpd_rsqrt``.
+- Two register bits that always load 1: bit 18 of ``u_solver.norm_tag``
+  (the kind bit that ``SCALE_NORM_A`` and ``SCALE_CHOLESKY`` share) and
+  bit 0 of each lane's ``imag_carry`` (the carry-in of the negated shared
+  product). Synthesis replaces them by the constant. What they feed
+  (``sum_q`` of the three lanes and the scale operands, 136 registers)
+  is unmatched. The other 50 RTL registers that synthesis removed leave
+  nothing unmatched.
+- The one-hot tap select ``u_regressor.row_select``, 16 flops of which
+  synthesis merges four and maps the rest as flops with a synchronous
+  reset. The 256 ``row_terms`` bits behind it differ.
+
+Each cause is now a ``[[retimed]]`` entry of the configuration with its
+reason, and the synthesis is unchanged. The configuration of ``bdc417f``
+on the same database gave::
+
+   PASS  rtl          7 of 7 items passed, 955 s
+           note: not a full proof: 1 of 46268 compare points rest on 20000 random cycles (u_regressor.u_terms.square_q[1])
+           note: always X in the RTL's random cycles, so not compared there: coef_chain[0], coef_chain[1], coef_chain[2], coef_chain[3], coef_chain[4] and 787 more
+
+The registers behind the three entries rest on 64 random runs of 20,000
+cycles, which found no difference. The second note says that 792 signals
+are never compared in those runs, because the RTL leaves them unknown.
