@@ -226,3 +226,14 @@ Records of the runs that decided something are in this folder.
      - -
      - 3,107 hold buffers at the clock tree
      - ``trial-5.rst``
+   * - ``full-5``
+     - ``f3d283c``, clean clone, 8 threads, later commits pulled before
+       the stages that read them (``49bbebe`` at sign-off)
+     - ``make signoff`` to the end, sign-off (FAIL: drc, slack, electrical)
+     - +1.8 at sign-off
+     - 0
+     - -59.8 in shift at SS (47 inputs), func passes
+     - 0
+     - 1 sign-off DRC marker, 0 router violations
+     - 2,902 + 726 hold buffers, utilization 54.80%
+     - ``full-5.rst``
