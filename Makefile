@@ -105,10 +105,22 @@ eco-rounds:
 FIX_MOVES ?= _171195_
 .PHONY: eco-route
 eco-route:
-	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_route.odb
+	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_route.odb $(RESULTS)/5_4_eco_hops.odb
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/tcl/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
 	  ECO_INPUT=5_4_eco_setup.odb ECO_OUTPUT=5_4_eco_route.odb ECO_MOVES="$(FIX_MOVES)"
 	test -s $(RESULTS)/5_4_eco_route.odb
+	$(MAKE) eco-hops
+
+# Lift the clock-tree nets' long M3 runs to M5 on the routed database. The
+# detailed router has one layer range for every net, and on full-7 and
+# full-8b it joined nearby loads of five tree nets with M3 runs of 2.1 to
+# 2.8 um where the global route had given them an M5 column.
+.PHONY: eco-hops
+eco-hops:
+	rm -f $(RESULTS)/5_4_eco_hops.odb
+	$(OPENROAD_PYTHON) scripts/clock_hops.py --db $(RESULTS)/5_4_eco_route.odb \
+	  --output $(RESULTS)/5_4_eco_hops.odb --report $(REPORTS)/5_4_eco_hops.txt
+	test -s $(RESULTS)/5_4_eco_hops.odb
 
 # Repair the routed result against its own extracted wires by threshold
 # swaps, which change no wire. The ECO route routes every net again, and on
@@ -119,22 +131,22 @@ eco-route:
 # shift and in func slows only cells with 30 ps of setup slack or more. The
 # extraction equalled sign-off's on full-7 (-17.6 ps), so the margins are
 # small. Each round writes a list of swaps, and the last step applies them
-# all to 5_4_eco_route.odb as routed and writes 5_route.odb.
+# all to 5_4_eco_hops.odb as routed and writes 5_route.odb.
 FIX_MARGINS ?= ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=2 ECO_SETUP_GUARD=30
 FIX_LISTS := 5_5_fix_setup.txt 5_5_fix_shift_fast.txt 5_5_fix_func_fast.txt
 .PHONY: eco-fix
 eco-fix:
 	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_5_fix_*
-	$(call ECO_ROUND,vt_setup,flow,slow,5_4_eco_route.odb,$(word 1,$(FIX_LISTS)),5_5_fix) $(FIX_MARGINS)
+	$(call ECO_ROUND,vt_setup,flow,slow,5_4_eco_hops.odb,$(word 1,$(FIX_LISTS)),5_5_fix) $(FIX_MARGINS)
 	test -f $(RESULTS)/$(word 1,$(FIX_LISTS))
-	$(call ECO_ROUND,vt_hold,shift,fast,5_4_eco_route.odb,$(word 2,$(FIX_LISTS)),5_5_fix) $(FIX_MARGINS) \
+	$(call ECO_ROUND,vt_hold,shift,fast,5_4_eco_hops.odb,$(word 2,$(FIX_LISTS)),5_5_fix) $(FIX_MARGINS) \
 	  ECO_SWAPS="$(wordlist 1,1,$(FIX_LISTS))"
 	test -f $(RESULTS)/$(word 2,$(FIX_LISTS))
-	$(call ECO_ROUND,vt_hold,func,fast,5_4_eco_route.odb,$(word 3,$(FIX_LISTS)),5_5_fix) $(FIX_MARGINS) \
+	$(call ECO_ROUND,vt_hold,func,fast,5_4_eco_hops.odb,$(word 3,$(FIX_LISTS)),5_5_fix) $(FIX_MARGINS) \
 	  ECO_SWAPS="$(wordlist 1,2,$(FIX_LISTS))"
 	test -f $(RESULTS)/$(word 3,$(FIX_LISTS))
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/tcl/vt_apply.tcl RUN_LOG_NAME_STEM=5_5_fix_apply \
-	  ECO_INPUT=5_4_eco_route.odb ECO_OUTPUT=5_route.odb ECO_SWAPS="$(FIX_LISTS)"
+	  ECO_INPUT=5_4_eco_hops.odb ECO_OUTPUT=5_route.odb ECO_SWAPS="$(FIX_LISTS)"
 	test -s $(RESULTS)/5_route.odb
 
 # Time the routed result in each sign-off mode at each corner against its
