@@ -19,6 +19,7 @@ RUN_LAYER = "M3"
 BRIDGE_LAYER = "M5"
 LANDING_LAYER = "M4"
 BRIDGE_VIA = "VIA45"
+STACK_VIA = "VIA34"
 
 # Clearances in um around the new M5 wire, twice the layer's spacing
 # across it because tree nets carry a double-spacing rule, and more at the
@@ -26,6 +27,9 @@ BRIDGE_VIA = "VIA45"
 SIDE_CLEARANCE = 0.050
 END_CLEARANCE = 0.070
 LANDING_MARGIN = 0.030
+EXTENSION_REACH = 0.200
+STACK_PENALTY = 0.500
+VIA_SPACING = 0.100
 SEARCH = 4.0
 
 PATH, RULE, X, Y, COLINEAR, VIA, TECH_VIA, OPERAND, PROPERTY, RECT, COLOR = 0, 3, 4, 5, 6, 7, 8, 11, 12, 14, 16
@@ -250,17 +254,19 @@ def attachments(paths, x, low, high):
     return found
 
 
-def plan_cut(run, vias, limit):
-    """Gaps to remove so that every remaining piece is within limit.
+def cut_options(run, vias, limit):
+    """Ways to cut the run, as (removed gaps, remaining pieces), best first.
 
-    Returns the removed gaps and the remaining pieces, or None where every
-    choice leaves a piece too long or a via from M2 without its M3.
+    A way is kept when every remaining piece is within limit and every via
+    from M2 still lands on a piece. One gap is tried before two, and a
+    longer cut before a shorter one.
     """
     _, low, high = run
     stops = sorted(set(vias) | {low, high})
     gaps = [(stops[i], stops[i + 1]) for i in range(len(stops) - 1)]
-
-    def pieces_after(removed):
+    options = []
+    choices = [(gap,) for gap in gaps] + [(gaps[i], gaps[j]) for i in range(len(gaps)) for j in range(i + 1, len(gaps))]
+    for removed in choices:
         pieces = []
         for gap in gaps:
             if gap in removed:
@@ -269,35 +275,27 @@ def plan_cut(run, vias, limit):
                 pieces[-1] = (pieces[-1][0], gap[1])
             else:
                 pieces.append(gap)
-        stranded = any(kind == "down" for stop in stops if not any(start <= stop <= end for start, end in pieces)
-                       for kind, _ in vias.get(stop, []))
-        return None if stranded else pieces
-
-    removed = []
-    pieces = pieces_after(removed)
-    while True:
-        too_long = [piece for piece in pieces if piece[1] - piece[0] > limit]
-        if not too_long:
-            return removed, pieces
-        inside = [gap for gap in gaps if gap not in removed and too_long[0][0] <= gap[0] and gap[1] <= too_long[0][1]]
-        for gap in sorted(inside, key=lambda gap: gap[0] - gap[1]):
-            trial = pieces_after(removed + [gap])
-            if trial is not None:
-                removed.append(gap)
-                pieces = trial
-                break
-        else:
-            return None, None
+        if any(end - start > limit for start, end in pieces):
+            continue
+        if any(kind == "down" for stop in stops if not any(start <= stop <= end for start, end in pieces)
+               for kind, _ in vias.get(stop, [])):
+            continue
+        options.append((len(removed), -sum(end - start for start, end in removed), list(removed), pieces))
+    options.sort(key=lambda option: option[:2])
+    return [(removed, pieces) for _, _, removed, pieces in options]
 
 
 class Obstacles:
+    """Shapes on M4 and M5 near the runs, by layer."""
+
     def __init__(self, block, tech, windows):
-        self.shapes = []
+        self.shapes = {LANDING_LAYER: [], BRIDGE_LAYER: []}
         self.block = block
         for inst in block.getInsts():
             if inst.getMaster().isBlock():
                 box = inst.getBBox()
-                self.add(None, (BRIDGE_LAYER, box.xMin(), box.yMin(), box.xMax(), box.yMax()), windows)
+                for layer in self.shapes:
+                    self.add(None, (layer, box.xMin(), box.yMin(), box.xMax(), box.yMax()), windows)
         rules = rule_map(block)
         for net in block.getNets():
             if net.getSigType() in ("POWER", "GROUND"):
@@ -308,28 +306,34 @@ class Obstacles:
                             layers = (via.getBottomLayer().getName(), via.getTopLayer().getName())
                         else:
                             layers = (box.getTechLayer().getName(),)
-                        if BRIDGE_LAYER in layers:
-                            self.add(net, (BRIDGE_LAYER, box.xMin(), box.yMin(), box.xMax(), box.yMax()), windows)
+                        for layer in layers:
+                            self.add(net, (layer, box.xMin(), box.yMin(), box.xMax(), box.yMax()), windows)
                 continue
             wire = net.getWire()
             if wire is None:
                 continue
-            shapes = [shape for path in parse(wire, tech, rules) for shape in path_shapes(path)]
-            for shape in shapes:
-                if shape[0] == BRIDGE_LAYER:
+            for path in parse(wire, tech, rules):
+                for shape in path_shapes(path):
                     self.add(net, shape, windows)
 
     def add(self, net, shape, windows):
-        if any(overlap(shape, window) for window in windows):
-            self.shapes.append((net, shape))
+        if shape[0] in self.shapes and any(overlap(shape, window) for window in windows):
+            self.shapes[shape[0]].append((net, shape))
 
     def clear(self, net, shape):
-        """True when no other shape comes within the clearances of shape."""
-        _, x0, y0, x1, y1 = shape
-        dx = int(SIDE_CLEARANCE * self.block.getDbUnitsPerMicron())
-        dy = int(END_CLEARANCE * self.block.getDbUnitsPerMicron())
-        for owner, other in self.shapes:
-            if owner == net and other[1] == x0 and other[3] == x1:
+        """True when no other shape comes within the clearances of shape.
+
+        Clearances run across the layer's direction (M5 vertical, M4
+        horizontal), and a shape of the same net on the same track joins.
+        """
+        layer, x0, y0, x1, y1 = shape
+        dbu = self.block.getDbUnitsPerMicron()
+        side = int(SIDE_CLEARANCE * dbu)
+        end = int(END_CLEARANCE * dbu)
+        dx, dy = (side, end) if layer == BRIDGE_LAYER else (end, side)
+        for owner, other in self.shapes[layer]:
+            if owner == net and ((layer == BRIDGE_LAYER and other[1] == x0 and other[3] == x1)
+                                 or (layer == LANDING_LAYER and other[2] == y0 and other[4] == y1)):
                 continue
             if other[1] < x1 + dx and other[3] > x0 - dx and other[2] < y1 + dy and other[4] > y0 - dy:
                 return False
@@ -350,8 +354,15 @@ def rule_map(block):
     return rules
 
 
-def landings(paths, group):
-    """Horizontal M4 segments of a group of paths, as (y, x_low, x_high)."""
+def anchors(block, net, paths, group, pieces, run_x, vias):
+    """Places on one side of the cut where an M5 wire can land.
+
+    Each is (y, lowest x, highest x, penalty, how), where how names an M4
+    wire to land on, an M4 wire to extend, or an M3 piece to stack on.
+    """
+    dbu = block.getDbUnitsPerMicron()
+    margin = int(LANDING_MARGIN * dbu)
+    reach = int(EXTENSION_REACH * dbu)
     found = []
     for index in group:
         path = paths[index]
@@ -359,31 +370,81 @@ def landings(paths, group):
         if path.layer.getName() != LANDING_LAYER or len(points) != 2 or path.vias():
             continue
         (_, x0, y0, _), (_, x1, y1, _) = points
-        if y0 == y1:
-            found.append((y0, min(x0, x1), max(x0, x1)))
+        if y0 != y1:
+            continue
+        x0, x1 = min(x0, x1), max(x0, x1)
+        found.append((y0, x0 + margin, x1 - margin, 0, ("land",)))
+        found.append((y0, x1 - margin + 1, x1 + reach, 0, ("extend", x1)))
+        found.append((y0, x0 - reach, x0 + margin - 1, 0, ("extend", x0)))
+    tracks = block.findTrackGrid(block.getTech().findLayer(LANDING_LAYER)).getGridY()
+    spacing = int(VIA_SPACING * dbu)
+    for start, end in pieces:
+        if not any(paths[index] is piece for index in group for piece in pieces_of(paths, run_x, start, end)):
+            continue
+        for y in tracks:
+            if start + margin <= y <= end - margin and all(abs(y - position) >= spacing for position in vias):
+                found.append((y, run_x - reach, run_x + reach, int(STACK_PENALTY * dbu), ("stack", run_x)))
     return found
 
 
-def find_bridge(block, net, paths, side_a, side_b, tracks, obstacles, near_x):
+def pieces_of(paths, x, start, end):
+    return [path for path in paths if path.layer.getName() == RUN_LAYER and path.points()
+            and [(p[1], p[2]) for p in path.points()] == [(x, start), (x, end)]]
+
+
+def landing_extras(block, net, anchor, x):
+    """Paths that an anchor needs to reach track x, and their M4 shapes."""
+    tech = block.getTech()
+    ndr = net.getNonDefaultRule()
+    landing = tech.findLayer(LANDING_LAYER)
+    y, _, _, _, how = anchor
+    half = ndr.getLayerRule(landing).getWidth() // 2
+    via_half = 23 * block.getDbUnitsPerMicron() // 1000
+    paths = []
+    if how[0] == "extend":
+        start = how[1]
+    elif how[0] == "stack":
+        start = how[1]
+        stack = Path(tech.findLayer(RUN_LAYER), "ROUTED", ndr.getLayerRule(tech.findLayer(RUN_LAYER)))
+        stack.items = [("point", start, y, None), ("via", next(v for v in tech.getVias() if v.getName() == STACK_VIA))]
+        paths.append(stack)
+    else:
+        return [], []
+    shapes = [(LANDING_LAYER, min(start, x) - via_half, y - half, max(start, x) + via_half, y + half)]
+    if start != x:
+        jog = Path(landing, "ROUTED", ndr.getLayerRule(landing))
+        jog.items = [("point", start, y, None), ("point", x, y, None)]
+        paths.append(jog)
+    return paths, shapes
+
+
+def find_bridge(block, net, side_a, side_b, tracks, obstacles, near_x):
+    """The cheapest M5 wire between an anchor of each side, with its extra paths."""
     dbu = block.getDbUnitsPerMicron()
-    margin = int(LANDING_MARGIN * dbu)
-    half = None
+    rule = net.getNonDefaultRule().getLayerRule(block.getTech().findLayer(BRIDGE_LAYER))
+    half = rule.getWidth() // 2
+    via_end = 23 * dbu // 1000
     candidates = []
-    for ya, xa0, xa1 in landings(paths, side_a):
-        for yb, xb0, xb1 in landings(paths, side_b):
-            low = max(xa0, xb0) + margin
-            high = min(xa1, xb1) - margin
+    for a in side_a:
+        for b in side_b:
+            low = max(a[1], b[1])
+            high = min(a[2], b[2])
             for x in tracks:
                 if low <= x <= high:
-                    candidates.append((abs(ya - yb), abs(x - near_x), x, ya, yb))
-    candidates.sort()
-    for _, _, x, ya, yb in candidates:
-        rule = net.getNonDefaultRule().getLayerRule(block.getTech().findLayer(BRIDGE_LAYER))
-        half = rule.getWidth() // 2
-        via_end = 23 * dbu // 1000
-        shape = (BRIDGE_LAYER, x - half, min(ya, yb) - via_end, x + half, max(ya, yb) + via_end)
-        if obstacles.clear(net, shape):
-            return x, ya, yb
+                    cost = abs(a[0] - b[0]) + a[3] + b[3]
+                    for anchor in (a, b):
+                        if anchor[4][0] != "land":
+                            cost += abs(x - anchor[4][1])
+                    candidates.append((cost, abs(x - near_x), x, a, b))
+    candidates.sort(key=lambda candidate: candidate[:3])
+    for _, _, x, a, b in candidates:
+        shape = (BRIDGE_LAYER, x - half, min(a[0], b[0]) - via_end, x + half, max(a[0], b[0]) + via_end)
+        if not obstacles.clear(net, shape):
+            continue
+        extra_a, shapes_a = landing_extras(block, net, a, x)
+        extra_b, shapes_b = landing_extras(block, net, b, x)
+        if all(obstacles.clear(net, other) for other in shapes_a + shapes_b):
+            return x, a, b, extra_a + extra_b
     return None
 
 
@@ -423,26 +484,55 @@ def lift(block, net, paths, run, tracks, obstacles, limit):
     dbu = block.getDbUnitsPerMicron()
     x, low, high = run
     vias = attachments(paths, x, low, high)
-    removed, pieces = plan_cut(run, vias, limit)
-    if removed is None:
-        return None, "no gap between vias leaves pieces within %.1f um" % (limit / dbu)
+    options = cut_options(run, vias, limit)
+    if not options:
+        return None, "no cut between vias leaves pieces within %.1f um" % (limit / dbu)
     segments = run_segments(paths, x, low, high)
-    rule = paths[segments[0]].rule
+    before = components(paths)
+    origin = {id(paths[i]): k for k, group in enumerate(before) for i in group}
+    reasons = []
+    for removed, pieces in options:
+        kept = cut(paths, x, low, high, vias, segments, pieces)
 
-    # Drop the run's segments and the vias that no piece reaches any more
+        # Join the parts that the cut separates
+        groups = components(kept)
+        if len(groups) == len(before):
+            return kept, "cut %s, no bridge needed" % describe(removed, dbu)
+        by_origin = {}
+        for group in groups:
+            owners = {origin[id(kept[i])] for i in group if id(kept[i]) in origin}
+            if len(owners) != 1:
+                break
+            by_origin.setdefault(owners.pop(), []).append(group)
+        sides = [found for found in by_origin.values() if len(found) == 2]
+        if len(groups) != len(before) + 1 or len(sides) != 1:
+            reasons.append("cut %s splits the net apart" % describe(removed, dbu))
+            continue
+        side_a, side_b = [anchors(block, net, kept, group, pieces, x, vias) for group in sides[0]]
+        found = find_bridge(block, net, side_a, side_b, tracks, obstacles, x)
+        if found is None:
+            reasons.append("cut %s has no free %s track" % (describe(removed, dbu), BRIDGE_LAYER))
+            continue
+        bx, a, b, extras = found
+        kept += extras + bridge_paths(block, net, bx, a[0], b[0], existing_bridge_vias(kept))
+        return kept, "cut %s, bridged on %s at x %.3f from y %.3f to %.3f (%s, %s)" % (
+            describe(removed, dbu), BRIDGE_LAYER, bx / dbu, min(a[0], b[0]) / dbu, max(a[0], b[0]) / dbu,
+            a[4][0], b[4][0])
+    return None, "; ".join(reasons)
+
+
+def cut(paths, x, low, high, vias, segments, pieces):
+    """The paths with the run's segments replaced by the pieces."""
+    rule = paths[segments[0]].rule
     drop = set(segments)
     for position, found in vias.items():
-        if any(piece[0] <= position <= piece[1] for piece in pieces):
-            continue
-        for kind, index in found:
-            if kind == "down":
-                return None, "a via from M2 at %.3f um would lose its M3" % (position / dbu)
-            drop.add(index)
+        if not any(start <= position <= end for start, end in pieces):
+            drop.update(index for _, index in found)
     for index, path in enumerate(paths):
         points = path.points()
         if path.layer.getName() == RUN_LAYER and len(points) == 1 and not path.vias() and points[0][1] == x:
             y = points[0][2]
-            if low <= y <= high and not any(piece[0] <= y <= piece[1] for piece in pieces):
+            if low <= y <= high and not any(start <= y <= end for start, end in pieces):
                 drop.add(index)
     kept = [path for index, path in enumerate(paths) if index not in drop]
     for start, end in pieces:
@@ -450,32 +540,7 @@ def lift(block, net, paths, run, tracks, obstacles, limit):
             piece = Path(paths[segments[0]].layer, "ROUTED", rule)
             piece.items = [("point", x, start, None), ("point", x, end, None)]
             kept.append(piece)
-
-    # Join the parts that the cut separates
-    groups = components(kept)
-    if len(groups) == len(components(paths)):
-        return kept, "cut %s, no bridge needed" % describe(removed, dbu)
-    if len(groups) != len(components(paths)) + 1:
-        return None, "the cut splits the net into %d parts" % len(groups)
-    before = components(paths)
-    origin = {id(paths[i]): k for k, group in enumerate(before) for i in group}
-    by_origin = {}
-    for group in groups:
-        owners = {origin[id(kept[i])] for i in group if id(kept[i]) in origin}
-        if len(owners) != 1:
-            return None, "a part of the cut net has no single origin"
-        by_origin.setdefault(owners.pop(), []).append(group)
-    sides = [found for found in by_origin.values() if len(found) == 2]
-    if len(sides) != 1:
-        return None, "cannot tell the two sides of the cut apart"
-    new_groups = sides[0]
-    found = find_bridge(block, net, kept, new_groups[0], new_groups[1], tracks, obstacles, x)
-    if found is None:
-        return None, "no free %s track between the two sides" % BRIDGE_LAYER
-    bx, ya, yb = found
-    kept += bridge_paths(block, net, bx, ya, yb, existing_bridge_vias(kept))
-    return kept, "cut %s, bridged on %s at x %.3f from y %.3f to %.3f" % (
-        describe(removed, dbu), BRIDGE_LAYER, bx / dbu, min(ya, yb) / dbu, max(ya, yb) / dbu)
+    return kept
 
 
 def describe(gaps, dbu):
@@ -548,8 +613,9 @@ def main():
             raise SystemExit("clock_hops: %s lost connectivity" % net.getName())
         longest = max((length for layer, length in wire_segments(block, net.getWire()) if layer == RUN_LAYER), default=0.0)
         report("%s now has %d wire parts as before, longest M3 run %.3f um" % (net.getName(), len(components(after)), longest))
-        for shape_net, shape in [(net, shape) for path in after for shape in path_shapes(path) if shape[0] == BRIDGE_LAYER]:
-            obstacles.shapes.append((shape_net, shape))
+        for shape in [shape for path in after for shape in path_shapes(path)]:
+            if shape[0] in obstacles.shapes:
+                obstacles.shapes[shape[0]].append((net, shape))
     odb.dbNet.destroy(scratch)
 
     report("%d runs left as routed" % left)
