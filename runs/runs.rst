@@ -294,3 +294,15 @@ Records of the runs that decided something are in this folder.
      - 1 sign-off DRC marker, 0 router violations
      - 133,207 instances, utilization 54.78%, 5.2% SLVT
      - ``full-8.rst``
+   * - ``hops-1``
+     - ``00e8d7a``
+     - ``full-8b``'s routed database with the clock-tree M3 runs lifted
+       to M5 (``make eco-hops``), final stage, ``check_floorplan``,
+       sign-off ``drc`` and ``lvs``
+     - -
+     - -
+     - -
+     - -
+     - the one sign-off DRC marker of ``full-8b``; tree nets over 2 um on M3: 1 (5 before)
+     - as ``full-8b``
+     - ``hops-1.rst``
