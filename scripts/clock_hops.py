@@ -290,6 +290,7 @@ class Obstacles:
 
     def __init__(self, block, tech, windows):
         self.shapes = {LANDING_LAYER: [], BRIDGE_LAYER: []}
+        self.unread = []
         self.block = block
         for inst in block.getInsts():
             if inst.getMaster().isBlock():
@@ -312,7 +313,12 @@ class Obstacles:
             wire = net.getWire()
             if wire is None:
                 continue
-            for path in parse(wire, tech, rules):
+            try:
+                paths = parse(wire, tech, rules)
+            except Unsupported as error:
+                self.unread.append("%s (%s)" % (net.getName(), error))
+                continue
+            for path in paths:
                 for shape in path_shapes(path):
                     self.add(net, shape, windows)
 
@@ -342,6 +348,17 @@ class Obstacles:
 
 def overlap(a, b):
     return a[1] < b[3] and b[1] < a[3] and a[2] < b[4] and b[2] < a[4]
+
+
+def layer_rule(net, layer):
+    """The net's own rule on a layer, or None for the layer's default."""
+    ndr = net.getNonDefaultRule()
+    return ndr.getLayerRule(layer) if ndr is not None else None
+
+
+def width(net, layer):
+    rule = layer_rule(net, layer)
+    return rule.getWidth() if rule is not None else layer.getWidth()
 
 
 def rule_map(block):
@@ -395,24 +412,23 @@ def pieces_of(paths, x, start, end):
 def landing_extras(block, net, anchor, x):
     """Paths that an anchor needs to reach track x, and their M4 shapes."""
     tech = block.getTech()
-    ndr = net.getNonDefaultRule()
     landing = tech.findLayer(LANDING_LAYER)
     y, _, _, _, how = anchor
-    half = ndr.getLayerRule(landing).getWidth() // 2
+    half = width(net, landing) // 2
     via_half = 23 * block.getDbUnitsPerMicron() // 1000
     paths = []
     if how[0] == "extend":
         start = how[1]
     elif how[0] == "stack":
         start = how[1]
-        stack = Path(tech.findLayer(RUN_LAYER), "ROUTED", ndr.getLayerRule(tech.findLayer(RUN_LAYER)))
+        stack = Path(tech.findLayer(RUN_LAYER), "ROUTED", layer_rule(net, tech.findLayer(RUN_LAYER)))
         stack.items = [("point", start, y, None), ("via", next(v for v in tech.getVias() if v.getName() == STACK_VIA))]
         paths.append(stack)
     else:
         return [], []
     shapes = [(LANDING_LAYER, min(start, x) - via_half, y - half, max(start, x) + via_half, y + half)]
     if start != x:
-        jog = Path(landing, "ROUTED", ndr.getLayerRule(landing))
+        jog = Path(landing, "ROUTED", layer_rule(net, landing))
         jog.items = [("point", start, y, None), ("point", x, y, None)]
         paths.append(jog)
     return paths, shapes
@@ -421,8 +437,7 @@ def landing_extras(block, net, anchor, x):
 def find_bridge(block, net, side_a, side_b, tracks, obstacles, near_x):
     """The cheapest M5 wire between an anchor of each side, with its extra paths."""
     dbu = block.getDbUnitsPerMicron()
-    rule = net.getNonDefaultRule().getLayerRule(block.getTech().findLayer(BRIDGE_LAYER))
-    half = rule.getWidth() // 2
+    half = width(net, block.getTech().findLayer(BRIDGE_LAYER)) // 2
     via_end = 23 * dbu // 1000
     candidates = []
     for a in side_a:
@@ -450,18 +465,17 @@ def find_bridge(block, net, side_a, side_b, tracks, obstacles, near_x):
 
 def bridge_paths(block, net, x, ya, yb, existing):
     tech = block.getTech()
-    ndr = net.getNonDefaultRule()
     landing = tech.findLayer(LANDING_LAYER)
     bridge = tech.findLayer(BRIDGE_LAYER)
     via = next(v for v in tech.getVias() if v.getName() == BRIDGE_VIA)
     new = []
-    wire = Path(bridge, "ROUTED", ndr.getLayerRule(bridge))
+    wire = Path(bridge, "ROUTED", layer_rule(net, bridge))
     wire.items = [("point", x, min(ya, yb), None), ("point", x, max(ya, yb), None)]
     new.append(wire)
     for y in (ya, yb):
         if (x, y) in existing:
             continue
-        stack = Path(landing, "ROUTED", ndr.getLayerRule(landing))
+        stack = Path(landing, "ROUTED", layer_rule(net, landing))
         stack.items = [("point", x, y, None), ("via", via)]
         new.append(stack)
     return new
@@ -569,10 +583,16 @@ def main():
 
     # Find the runs
     work = []
+    left = 0
     for net in clock_nets(block):
         if is_leaf(net) or net.getWire() is None:
             continue
-        paths = parse(net.getWire(), tech, rules)
+        try:
+            paths = parse(net.getWire(), tech, rules)
+        except Unsupported as error:
+            report("LEFT %s: its wire cannot be read (%s)" % (net.getName(), error))
+            left += 1
+            continue
         runs = long_runs(paths, limit)
         if runs:
             work.append((net, paths, runs))
@@ -585,15 +605,23 @@ def main():
     grid = block.findTrackGrid(tech.findLayer(BRIDGE_LAYER))
     tracks = sorted(grid.getGridX())
 
+    # Leave every run where another net's wire near the runs cannot be read
+    if obstacles.unread:
+        report("LEFT every run: wires near the runs cannot be read: %s" % ", ".join(obstacles.unread))
+        left += sum(len(runs) for _, _, runs in work)
+        work = []
+
     # Lift each run, checking the result on the database
     scratch = odb.dbNet.create(block, "clock_hops_scratch")
-    left = 0
     for net, paths, runs in work:
         check = odb.dbWire.create(scratch)
         encode(check, paths)
-        if raw_ops(check) != raw_ops(net.getWire()):
-            raise SystemExit("clock_hops: %s does not encode back to its own wire" % net.getName())
+        same = raw_ops(check) == raw_ops(net.getWire())
         odb.dbWire_destroy(check)
+        if not same:
+            report("LEFT %s: its wire does not encode back to itself" % net.getName())
+            left += len(runs)
+            continue
         original = paths
         for run in runs:
             new, reason = lift(block, net, paths, run, tracks, obstacles, limit)
@@ -610,7 +638,12 @@ def main():
         encode(odb.dbWire.create(net), paths)
         after = parse(net.getWire(), tech, rules)
         if len(components(after)) != len(components(original)):
-            raise SystemExit("clock_hops: %s lost connectivity" % net.getName())
+            odb.dbWire_destroy(net.getWire())
+            encode(odb.dbWire.create(net), original)
+            report("LEFT %s: the lifted wire has %d connected parts, not %d, so the routed wire stays"
+                   % (net.getName(), len(components(after)), len(components(original))))
+            left += len(runs)
+            continue
         longest = max((length for layer, length in wire_segments(block, net.getWire()) if layer == RUN_LAYER), default=0.0)
         report("%s now has %d wire parts as before, longest M3 run %.3f um" % (net.getName(), len(components(after)), longest))
         for shape in [shape for path in after for shape in path_shapes(path)]:
