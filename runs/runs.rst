@@ -306,3 +306,14 @@ Records of the runs that decided something are in this folder.
      - the one sign-off DRC marker of ``full-8b``; tree nets over 2 um on M3: 1 (5 before)
      - as ``full-8b``
      - ``hops-1.rst``
+   * - ``full-9``
+     - ``9948246`` to ``79ea2e5``, ECO route at ``5131a63``
+     - clean ``make signoff`` to the ECO rounds; the ECO route was cut by
+       a stop and goes on from the rounds' database
+     - +16.1 after the rounds (flow)
+     - 0
+     - +8.0 at FF (flow)
+     - 0
+     - 3,999 after the first route's two passes, as ``full-7``
+     - -
+     - -
