@@ -111,16 +111,24 @@ eco-route:
 	test -s $(RESULTS)/5_4_eco_route.odb
 	$(MAKE) eco-hops
 
-# Lift the clock-tree nets' long M3 runs to M5 on the routed database. The
-# detailed router has one layer range for every net, and on full-7 and
-# full-8b it joined nearby loads of five tree nets with M3 runs of 2.1 to
-# 2.8 um where the global route had given them an M5 column.
+# Two scripted edits of the routed database. First lift the clock-tree
+# nets' long M3 runs to M5: the detailed router has one layer range for
+# every net, and on full-7 and full-8b it joined nearby loads of five tree
+# nets with M3 runs of 2.1 to 2.8 um where the global route had given them
+# an M5 column. Then replace each M1 jumper that crosses a cell's V0 by an
+# M3 bypass: on full-5, full-7 and full-8b one such jumper over pin B of
+# an OR2x2 broke V0.M1.AUX.3, and full-8b's routed database held four.
+CELL_GDS = $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)
 .PHONY: eco-hops
 eco-hops:
-	rm -f $(RESULTS)/5_4_eco_hops.odb
+	rm -f $(RESULTS)/5_4_eco_hops.odb $(RESULTS)/5_4_eco_clock_hops.odb
 	$(OPENROAD_PYTHON) scripts/clock_hops.py --db $(RESULTS)/5_4_eco_route.odb \
-	  --output $(RESULTS)/5_4_eco_hops.odb --report $(REPORTS)/5_4_eco_hops.txt
+	  --output $(RESULTS)/5_4_eco_clock_hops.odb --report $(REPORTS)/5_4_eco_hops.txt
+	test -s $(RESULTS)/5_4_eco_clock_hops.odb
+	$(OPENROAD_PYTHON) scripts/pin_jumpers.py --db $(RESULTS)/5_4_eco_clock_hops.odb --gds $(CELL_GDS) \
+	  --output $(RESULTS)/5_4_eco_hops.odb --report $(REPORTS)/5_4_eco_jumpers.txt
 	test -s $(RESULTS)/5_4_eco_hops.odb
+	rm -f $(RESULTS)/5_4_eco_clock_hops.odb
 
 # Repair the routed result against its own extracted wires by threshold
 # swaps, which change no wire. The ECO route routes every net again, and on

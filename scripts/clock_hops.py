@@ -140,6 +140,32 @@ def raw_ops(wire):
     return [(wire.getOpcode(i), wire.getData(i)) for i in range(wire.length())]
 
 
+def encodes_back(scratch, net, paths):
+    """True when the parsed paths encode to the net's own wire, opcode for opcode."""
+    check = odb.dbWire.create(scratch)
+    encode(check, paths)
+    same = raw_ops(check) == raw_ops(net.getWire())
+    odb.dbWire_destroy(check)
+    return same
+
+
+def rewire(net, paths, original, tech, rules):
+    """Put new paths on the net, and the original back if they split it.
+
+    Returns the paths read back, or None with the routed wire kept, and the
+    numbers of connected parts after and before.
+    """
+    odb.dbWire_destroy(net.getWire())
+    encode(odb.dbWire.create(net), paths)
+    after = parse(net.getWire(), tech, rules)
+    parts, before = len(components(after)), len(components(original))
+    if parts != before:
+        odb.dbWire_destroy(net.getWire())
+        encode(odb.dbWire.create(net), original)
+        return None, parts, before
+    return after, parts, before
+
+
 def path_shapes(path):
     """Layer rectangles of one path, in database units."""
     shapes = []
@@ -286,10 +312,10 @@ def cut_options(run, vias, limit):
 
 
 class Obstacles:
-    """Shapes on M4 and M5 near the runs, by layer."""
+    """Shapes on some layers, M4 and M5 unless told, near the windows, by layer."""
 
-    def __init__(self, block, tech, windows):
-        self.shapes = {LANDING_LAYER: [], BRIDGE_LAYER: []}
+    def __init__(self, block, tech, windows, layers=(LANDING_LAYER, BRIDGE_LAYER)):
+        self.shapes = {layer: [] for layer in layers}
         self.unread = []
         self.block = block
         for inst in block.getInsts():
@@ -614,11 +640,7 @@ def main():
     # Lift each run, checking the result on the database
     scratch = odb.dbNet.create(block, "clock_hops_scratch")
     for net, paths, runs in work:
-        check = odb.dbWire.create(scratch)
-        encode(check, paths)
-        same = raw_ops(check) == raw_ops(net.getWire())
-        odb.dbWire_destroy(check)
-        if not same:
+        if not encodes_back(scratch, net, paths):
             report("LEFT %s: its wire does not encode back to itself" % net.getName())
             left += len(runs)
             continue
@@ -634,18 +656,14 @@ def main():
             paths = new
         if paths is original:
             continue
-        odb.dbWire_destroy(net.getWire())
-        encode(odb.dbWire.create(net), paths)
-        after = parse(net.getWire(), tech, rules)
-        if len(components(after)) != len(components(original)):
-            odb.dbWire_destroy(net.getWire())
-            encode(odb.dbWire.create(net), original)
+        after, parts, before = rewire(net, paths, original, tech, rules)
+        if after is None:
             report("LEFT %s: the lifted wire has %d connected parts, not %d, so the routed wire stays"
-                   % (net.getName(), len(components(after)), len(components(original))))
+                   % (net.getName(), parts, before))
             left += len(runs)
             continue
         longest = max((length for layer, length in wire_segments(block, net.getWire()) if layer == RUN_LAYER), default=0.0)
-        report("%s now has %d wire parts as before, longest M3 run %.3f um" % (net.getName(), len(components(after)), longest))
+        report("%s now has %d wire parts as before, longest M3 run %.3f um" % (net.getName(), parts, longest))
         for shape in [shape for path in after for shape in path_shapes(path)]:
             if shape[0] in obstacles.shapes:
                 obstacles.shapes[shape[0]].append((net, shape))
