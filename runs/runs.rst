@@ -317,3 +317,15 @@ Records of the runs that decided something are in this folder.
      - 3,999 after the first route's two passes, as ``full-7``
      - -
      - -
+   * - ``jumpers-1``
+     - ``37b25ea``
+     - ``full-8b``'s routed database with the clock hops and the M1
+       jumpers over a cell's V0 replaced by M3 (``make eco-hops``), final
+       stage, sign-off ``drc`` and ``lvs``
+     - -
+     - -
+     - -
+     - -
+     - no marker beyond the stock rules (1 before); ``lvs`` passes
+     - as ``full-8b``
+     - ``jumpers-1.rst``
