@@ -307,16 +307,18 @@ Records of the runs that decided something are in this folder.
      - as ``full-8b``
      - ``hops-1.rst``
    * - ``full-9``
-     - ``9948246`` to ``79ea2e5``, ECO route at ``5131a63``
-     - clean ``make signoff`` to the ECO rounds; the ECO route was cut by
-       a stop and goes on from the rounds' database
-     - +16.1 after the rounds (flow)
+     - ``9948246``, taken on at ``79ea2e5``, ``33cbca0``, ``2eaed18``
+       and ``150efbb``
+     - clean ``make signoff`` cut by three stops and taken on from its
+       saved stages; ECO route, clock hops, M1 jumpers, threshold swaps,
+       final stage, GDS; sign-off cut by the stop at its end
+     - +2.9 (flow, after the swaps)
      - 0
-     - +8.0 at FF (flow)
+     - +0.7 at FF (flow)
      - 0
-     - 3,999 after the first route's two passes, as ``full-7``
-     - -
-     - -
+     - 0 after the ECO route; sign-off ``drc`` passes
+     - 133,217 instances, utilization 54.78%, 5.2% SLVT
+     - ``full-9.rst``
    * - ``jumpers-1``
      - ``37b25ea``
      - ``full-8b``'s routed database with the clock hops and the M1
