@@ -171,3 +171,61 @@ the start point minus the capture clock's at the end point, in ps)::
 
 ``clk_core``'s insertion ends 3.0 ps inside its limit, where ``full-7``
 left 3.9 ps.
+
+Sign-off
+--------
+
+``make signoff-checks`` started ``signoff run signoff/tranent_dpd.toml -j
+11 --record`` at 23:51. It was stopped before it
+ended, so the run has no verdict line, and ``runs/signoff.csv`` is not
+from this run.
+The checks that had ended at 01:20, in the order they ended::
+
+   PASS  size         2 of 2 items passed, 80 s
+   PASS  structure    7 of 7 items passed, 94 s
+   PASS  design       14 of 14 items passed, 154 s
+   PASS  bench        17 of 17 items passed, 208 s
+   PASS  placement    4 of 4 items passed, 248 s
+   PASS  coverage     3 of 3 items passed, 273 s
+   PASS  crossings    9 of 9 items passed, 545 s
+   PASS  grid         7 of 7 items passed, 587 s
+   PASS  equiv        6 of 6 items passed, 599 s
+   PASS  mutants      2 of 2 items passed, 599 s
+   PASS  lvs          7 of 7 items passed, 904 s
+   PASS  gatesim      24 of 24 items passed, 2218 s
+   PASS  drc          3 of 3 items passed, 2472 s
+   PASS  power        4 of 4 items passed, 3734 s
+   PASS  rtl          7 of 7 items passed, 3767 s
+   PASS  parasitics   3 of 3 items passed, 4046 s
+   PASS  electrical   13 of 13 items passed, 4046 s
+   PASS  slack        36 of 36 items passed, 4050 s
+   PASS  corners      11 of 11 items passed, 4051 s
+
+``lock``, ``frozen``, ``rebuilt`` and ``antenna`` were not applicable
+(this checkout has no locked copy beside it; ``signoff run --only lock``
+in the project's own checkout passes). ``drc`` has no marker beyond the
+16 rules that stock blocks break (48,763 markers there, not judged), on
+114 of the die's 570 windows. The worst slack in the sign-off's own
+reports::
+
+   mode   corner  setup      hold
+   func   SS      +2.9 ps    +19.1 ps
+   func   FF      +387.6 ps  +0.7 ps
+   shift  SS      +900.1 ps  +19.1 ps
+   shift  FF      +952.5 ps  +0.7 ps
+
+These equal the flow's own check rounds to 0.1 ps.
+
+Not run
+-------
+
+``ir``, ``macros``, ``clocks``, ``sdc``, ``constrained``,
+``exceptions``, ``routing``, ``goals``, ``levels``, ``faults`` and
+``record`` had not ended when it was stopped, and a second sign-off
+run of those checks (``--only``, started at 00:39) had not ended either.
+Their results are not known for this run. ``routing`` passed on
+``full-7``, ``ir`` on ``full-8`` (1.54% VDD, 1.49% VSS), and
+``clocks``, ``sdc``, ``constrained`` and ``exceptions`` on ``full-8``;
+the clock hops and the M1 bypass are new wires that ``routing`` has not
+read. The next step is ``make signoff-checks`` on this run's final
+database, which the saved stages allow without routing again.
