@@ -43,21 +43,21 @@ the ``clk_core`` pin at SS are:
      - Target (ps)
    * - ``clk_core``
      - 14,456
-     - 112.0 to 346.1
+     - 112.0 to 347.0
      - 350
    * - ``clk_smp``
      - 118
-     - 328.4 to 380.7
+     - 328.8 to 380.1
      - 420
    * - ``clk_obs``
      - 67
-     - 325.3 to 368.6
+     - 325.8 to 368.9
      - 420
 
-These are the routed figures of run ``full-7`` (Seventh full run) after
-its ECO stage, with the flow's extraction. The six root-branch registers
-of ``u_clocking`` are the ``clk_core`` sinks at 112.0 to 112.2 ps, and the
-tree's own sinks start at 300.5 ps. Every sink meets its target.
+These are the routed figures of run ``full-9`` (Ninth full run) in its
+final database, with the flow's extraction. The six root-branch registers
+of ``u_clocking`` are the ``clk_core`` sinks at 112.0 to 112.4 ps, and the
+tree's own sinks start at 301.8 ps. Every sink meets its target.
 The timing models also carry the ``clk_core`` and ``clk_ring`` insertion
 as clock tree arcs.
 
