@@ -179,7 +179,7 @@ Sign-off
 11 --record`` at 23:51. It was stopped before it
 ended, so the run has no verdict line, and ``runs/signoff.csv`` is not
 from this run.
-The checks that had ended at 01:20, in the order they ended::
+The checks that had ended at 01:25, in the order they ended::
 
    PASS  size         2 of 2 items passed, 80 s
    PASS  structure    7 of 7 items passed, 94 s
@@ -200,6 +200,10 @@ The checks that had ended at 01:20, in the order they ended::
    PASS  electrical   13 of 13 items passed, 4046 s
    PASS  slack        36 of 36 items passed, 4050 s
    PASS  corners      11 of 11 items passed, 4051 s
+   PASS  clocks       19 of 19 items passed, 5565 s
+   PASS  constrained  19 of 19 items passed, 5565 s
+   PASS  exceptions   3 of 3 items passed, 5565 s
+   PASS  sdc          24 of 24 items passed, 5565 s
 
 ``lock``, ``frozen``, ``rebuilt`` and ``antenna`` were not applicable
 (this checkout has no locked copy beside it; ``signoff run --only lock``
@@ -219,13 +223,12 @@ These equal the flow's own check rounds to 0.1 ps.
 Not run
 -------
 
-``ir``, ``macros``, ``clocks``, ``sdc``, ``constrained``,
-``exceptions``, ``routing``, ``goals``, ``levels``, ``faults`` and
+``ir``, ``macros``, ``routing``, ``goals``, ``levels``, ``faults`` and
 ``record`` had not ended when it was stopped, and a second sign-off
 run of those checks (``--only``, started at 00:39) had not ended either.
 Their results are not known for this run. ``routing`` passed on
 ``full-7``, ``ir`` on ``full-8`` (1.54% VDD, 1.49% VSS), and
-``clocks``, ``sdc``, ``constrained`` and ``exceptions`` on ``full-8``;
+``macros`` and ``goals`` on ``full-8``;
 the clock hops and the M1 bypass are new wires that ``routing`` has not
 read. The next step is ``make signoff-checks`` on this run's final
 database, which the saved stages allow without routing again.
