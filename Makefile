@@ -277,10 +277,12 @@ signoff-early:
 	signoff run signoff/tranent_dpd.toml -j $(NUM_CORES) --early $(CHECK_DB) --out build/signoff-early
 
 # CI: synthesis, floorplan and global placement, then the checks
-# CI places without timing weights to stay short, and leaves timing repair
-# to the full flow.
+# CI maps with ABC's area script, which takes about 3 minutes against 9 for
+# the speed script of the full flow, and places without timing weights, to
+# stay within 20 minutes. It leaves timing to the full flow, so its netlist
+# is not the release's: at ed912ed it had 118,870 cells against 115,373.
 ci-flow:
-	$(MAKE) synth
+	$(MAKE) synth FLOW_ARGS="ABC_AREA=1 $(FLOW_ARGS)"
 	$(MAKE) floorplan
 	$(MAKE) global-place FLOW_ARGS="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 $(FLOW_ARGS)"
 	$(MAKE) -j4 --output-sync=target check-logs check-sdc check-floorplan test-checks signoff-early reset-x
