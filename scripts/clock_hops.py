@@ -20,6 +20,7 @@ BRIDGE_LAYER = "M5"
 LANDING_LAYER = "M4"
 BRIDGE_VIA = "VIA45"
 STACK_VIA = "VIA34"
+CUT_LAYERS = ("V3", "V4")
 
 # Clearances in um around the new M5 wire, twice the layer's spacing
 # across it because tree nets carry a double-spacing rule, and more at the
@@ -31,6 +32,17 @@ EXTENSION_REACH = 0.200
 STACK_PENALTY = 0.500
 VIA_SPACING = 0.100
 SEARCH = 4.0
+
+# Cuts of V3 and V4 keep the technology's cut spacing table (0.034 um
+# between edges, for cuts of one net too) with a margin. On full-9 two
+# bridges of one net ended 0.048 um apart, and their V4 cuts broke it.
+CUT_CLEARANCE = 0.036
+
+# An M4 pad that a stacked via and a bridge share, and a short bridge,
+# are drawn at least this long, so that the net's metal there meets the
+# layer's minimum area (0.002 um2 at 0.024 um wide, 0.084 um long). On
+# full-9 a pad 0.073 um long broke it.
+AREA_MARGIN = 0.004
 
 PATH, RULE, X, Y, COLINEAR, VIA, TECH_VIA, OPERAND, PROPERTY, RECT, COLOR = 0, 3, 4, 5, 6, 7, 8, 11, 12, 14, 16
 EXTENSION = 0x80
@@ -314,7 +326,7 @@ def cut_options(run, vias, limit):
 class Obstacles:
     """Shapes on some layers, M4 and M5 unless told, near the windows, by layer."""
 
-    def __init__(self, block, tech, windows, layers=(LANDING_LAYER, BRIDGE_LAYER)):
+    def __init__(self, block, tech, windows, layers=(LANDING_LAYER, BRIDGE_LAYER) + CUT_LAYERS):
         self.shapes = {layer: [] for layer in layers}
         self.unread = []
         self.block = block
@@ -330,7 +342,7 @@ class Obstacles:
                     for box in swire.getWires():
                         if box.isVia():
                             via = box.getTechVia() or box.getBlockVia()
-                            layers = (via.getBottomLayer().getName(), via.getTopLayer().getName())
+                            layers = via_layers(tech, via)
                         else:
                             layers = (box.getTechLayer().getName(),)
                         for layer in layers:
@@ -357,9 +369,16 @@ class Obstacles:
 
         Clearances run across the layer's direction (M5 vertical, M4
         horizontal), and a shape of the same net on the same track joins.
+        A cut keeps its clearance all round from every other cut, of its
+        own net too, except a cut in the same place.
         """
         layer, x0, y0, x1, y1 = shape
         dbu = self.block.getDbUnitsPerMicron()
+        if layer in CUT_LAYERS:
+            gap = int(CUT_CLEARANCE * dbu)
+            return not any(other != shape and other[1] < x1 + gap and other[3] > x0 - gap
+                           and other[2] < y1 + gap and other[4] > y0 - gap
+                           for _, other in self.shapes[layer])
         side = int(SIDE_CLEARANCE * dbu)
         end = int(END_CLEARANCE * dbu)
         dx, dy = (side, end) if layer == BRIDGE_LAYER else (end, side)
@@ -370,6 +389,35 @@ class Obstacles:
             if other[1] < x1 + dx and other[3] > x0 - dx and other[2] < y1 + dy and other[4] > y0 - dy:
                 return False
         return True
+
+
+def via_layers(tech, via):
+    """Names of the layers from a via's bottom to its top, cut layers included."""
+    low, high = via.getBottomLayer().getNumber(), via.getTopLayer().getNumber()
+    return tuple(layer.getName() for layer in tech.getLayers() if low <= layer.getNumber() <= high)
+
+
+def cut_shapes(via, x, y):
+    """The cut rectangles of a via placed at x, y."""
+    return [(box.getTechLayer().getName(), x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+            for box in via.getBoxes() if box.getTechLayer().getType() == "CUT"]
+
+
+def min_length(block, layer, net):
+    """The shortest metal of the net's width on layer that meets the minimum area."""
+    dbu = block.getDbUnitsPerMicron()
+    area = layer.getArea() if layer.hasArea() else 0.0
+    return int(area * dbu * dbu / width(net, layer)) + int(AREA_MARGIN * dbu) + 1
+
+
+def padded(low, high, metal, grid):
+    """The span low to high widened evenly on grid until metal reaches its length."""
+    short = metal - (high - low)
+    if short <= 0:
+        return low, high
+    step = -(-short // 2)
+    step = -(-step // grid) * grid
+    return low - step, high + step
 
 
 def overlap(a, b):
@@ -436,35 +484,51 @@ def pieces_of(paths, x, start, end):
 
 
 def landing_extras(block, net, anchor, x):
-    """Paths that an anchor needs to reach track x, and their M4 shapes."""
+    """Paths that an anchor needs to reach track x, and their M4 and cut shapes.
+
+    A stacked via gets an M4 pad from its own place to track x, at least
+    as long as the layer's minimum area asks for.
+    """
     tech = block.getTech()
     landing = tech.findLayer(LANDING_LAYER)
     y, _, _, _, how = anchor
     half = width(net, landing) // 2
     via_half = 23 * block.getDbUnitsPerMicron() // 1000
     paths = []
+    shapes = []
+    low = high = None
     if how[0] == "extend":
         start = how[1]
+        low, high = min(start, x), max(start, x)
     elif how[0] == "stack":
         start = how[1]
+        via = next(v for v in tech.getVias() if v.getName() == STACK_VIA)
         stack = Path(tech.findLayer(RUN_LAYER), "ROUTED", layer_rule(net, tech.findLayer(RUN_LAYER)))
-        stack.items = [("point", start, y, None), ("via", next(v for v in tech.getVias() if v.getName() == STACK_VIA))]
+        stack.items = [("point", start, y, None), ("via", via)]
         paths.append(stack)
+        shapes += cut_shapes(via, start, y)
+        grid = max(1, int(round(tech.getManufacturingGrid()))) if tech.hasManufacturingGrid() else 1
+        low, high = padded(min(start, x), max(start, x), min_length(block, landing, net) - 2 * half, grid)
     else:
         return [], []
-    shapes = [(LANDING_LAYER, min(start, x) - via_half, y - half, max(start, x) + via_half, y + half)]
-    if start != x:
+    shapes.append((LANDING_LAYER, min(low, x - via_half), y - half, max(high, x + via_half), y + half))
+    if high != low:
         jog = Path(landing, "ROUTED", layer_rule(net, landing))
-        jog.items = [("point", start, y, None), ("point", x, y, None)]
+        jog.items = [("point", low, y, None), ("point", high, y, None)]
         paths.append(jog)
     return paths, shapes
 
 
-def find_bridge(block, net, side_a, side_b, tracks, obstacles, near_x):
+def find_bridge(block, net, side_a, side_b, tracks, obstacles, near_x, existing):
     """The cheapest M5 wire between an anchor of each side, with its extra paths."""
     dbu = block.getDbUnitsPerMicron()
-    half = width(net, block.getTech().findLayer(BRIDGE_LAYER)) // 2
+    tech = block.getTech()
+    bridge_layer = tech.findLayer(BRIDGE_LAYER)
+    half = width(net, bridge_layer) // 2
     via_end = 23 * dbu // 1000
+    via = next(v for v in tech.getVias() if v.getName() == BRIDGE_VIA)
+    grid = max(1, int(round(tech.getManufacturingGrid()))) if tech.hasManufacturingGrid() else 1
+    metal = min_length(block, bridge_layer, net) - 2 * half
     candidates = []
     for a in side_a:
         for b in side_b:
@@ -479,24 +543,35 @@ def find_bridge(block, net, side_a, side_b, tracks, obstacles, near_x):
                     candidates.append((cost, abs(x - near_x), x, a, b))
     candidates.sort(key=lambda candidate: candidate[:3])
     for _, _, x, a, b in candidates:
-        shape = (BRIDGE_LAYER, x - half, min(a[0], b[0]) - via_end, x + half, max(a[0], b[0]) + via_end)
+        low, high = padded(min(a[0], b[0]), max(a[0], b[0]), metal, grid)
+        shape = (BRIDGE_LAYER, x - half, low - via_end, x + half, high + via_end)
         if not obstacles.clear(net, shape):
             continue
+        cuts = [cut for y in (a[0], b[0]) if (x, y) not in existing for cut in cut_shapes(via, x, y)]
         extra_a, shapes_a = landing_extras(block, net, a, x)
         extra_b, shapes_b = landing_extras(block, net, b, x)
-        if all(obstacles.clear(net, other) for other in shapes_a + shapes_b):
-            return x, a, b, extra_a + extra_b
+        new_cuts = cuts + [shape for shape in shapes_a + shapes_b if shape[0] in CUT_LAYERS]
+        if all(obstacles.clear(net, other) for other in shapes_a + shapes_b + cuts) \
+                and not crowded(new_cuts, int(CUT_CLEARANCE * dbu)):
+            return x, a, b, extra_a + extra_b, (low, high)
     return None
 
 
-def bridge_paths(block, net, x, ya, yb, existing):
+def crowded(cuts, gap):
+    """True when two new cuts of one layer come within gap of each other."""
+    return any(a[0] == b[0] and a[1] < b[3] + gap and b[1] < a[3] + gap and a[2] < b[4] + gap and b[2] < a[4] + gap
+               for i, a in enumerate(cuts) for b in cuts[i + 1:])
+
+
+def bridge_paths(block, net, x, ya, yb, span, existing):
+    """The M5 wire over span, and a via down at each end that has none."""
     tech = block.getTech()
     landing = tech.findLayer(LANDING_LAYER)
     bridge = tech.findLayer(BRIDGE_LAYER)
     via = next(v for v in tech.getVias() if v.getName() == BRIDGE_VIA)
     new = []
     wire = Path(bridge, "ROUTED", layer_rule(net, bridge))
-    wire.items = [("point", x, min(ya, yb), None), ("point", x, max(ya, yb), None)]
+    wire.items = [("point", x, span[0], None), ("point", x, span[1], None)]
     new.append(wire)
     for y in (ya, yb):
         if (x, y) in existing:
@@ -549,12 +624,13 @@ def lift(block, net, paths, run, tracks, obstacles, limit):
             reasons.append("cut %s splits the net apart" % describe(removed, dbu))
             continue
         side_a, side_b = [anchors(block, net, kept, group, pieces, x, vias) for group in sides[0]]
-        found = find_bridge(block, net, side_a, side_b, tracks, obstacles, x)
+        existing = existing_bridge_vias(kept)
+        found = find_bridge(block, net, side_a, side_b, tracks, obstacles, x, existing)
         if found is None:
             reasons.append("cut %s has no free %s track" % (describe(removed, dbu), BRIDGE_LAYER))
             continue
-        bx, a, b, extras = found
-        kept += extras + bridge_paths(block, net, bx, a[0], b[0], existing_bridge_vias(kept))
+        bx, a, b, extras, span = found
+        kept += extras + bridge_paths(block, net, bx, a[0], b[0], span, existing)
         return kept, "cut %s, bridged on %s at x %.3f from y %.3f to %.3f (%s, %s)" % (
             describe(removed, dbu), BRIDGE_LAYER, bx / dbu, min(a[0], b[0]) / dbu, max(a[0], b[0]) / dbu,
             a[4][0], b[4][0])
@@ -653,6 +729,12 @@ def main():
                 left += 1
                 continue
             report("%s: %s" % (name, reason))
+            # The next run of this net must keep clear of this bridge
+            for path in new:
+                if not any(path is old for old in paths):
+                    for shape in path_shapes(path):
+                        if shape[0] in obstacles.shapes:
+                            obstacles.shapes[shape[0]].append((net, shape))
             paths = new
         if paths is original:
             continue
