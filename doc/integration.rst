@@ -172,12 +172,15 @@ and strobes with the same budgets.
      - 3 (``DLLx1``), where a chain passes from the ``clk_core`` tree to
        the ``clk_ring``, ``clk_smp`` or ``clk_obs`` tree
 
-The chain figures are from the placed design of run ``place-5``
-(Placement within the clock period), and the lengths and orders of each
-build are in ``scan_chains.txt`` in the flow's reports folder. The scan
-flops have only an inverted output, so a chain of odd length inverts the
-data that passes through it. With ``scan_en`` at 0, ``scan_out`` is held
-at 0 and ``scan_in`` is ignored. After scan shift, apply both resets and
+The chain figures are from run ``full-9`` (Ninth full run), whose final
+netlist flushes all eight chains, and the lengths and orders of each
+build are in ``scan_chains.txt`` in the flow's reports folder. Chains 0 to
+6 hold 1,854 flops and chain 7 holds 1,853. The lockups sit in chain 0
+(``clk_core`` to ``clk_ring``), chain 2 (``clk_core`` to ``clk_smp``)
+and chain 7 (``clk_core`` to ``clk_obs``). The scan flops have only an
+inverted output, so a chain of odd length inverts the data that passes
+through it: chain 7 does, and the others do not. With ``scan_en`` at 0,
+``scan_out`` is held at 0 and ``scan_in`` is ignored. After scan shift, apply both resets and
 a ``div_sync`` pulse before you use the block again. A core reset alone
 would leave the ring node's forwarding and frame registers at shifted
 values, and a shifted byte with the frame bit set would go onto the ring.

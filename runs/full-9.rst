@@ -176,41 +176,53 @@ Sign-off
 --------
 
 ``make signoff-checks`` started ``signoff run signoff/tranent_dpd.toml -j
-11 --record`` at 23:51. It was stopped before it
-ended, so the run has no verdict line, and ``runs/signoff.csv`` is not
-from this run.
-The checks that had ended at 01:25, in the order they ended::
+11 --record`` at 23:51, and the stop at its end cut it short. The checks
+that had ended at 01:25 all passed. A second ``make signoff-checks`` on
+the saved final database, at ``ed912ed`` from 01:50 to 03:46, ran every
+check to its verdict line::
 
-   PASS  size         2 of 2 items passed, 80 s
-   PASS  structure    7 of 7 items passed, 94 s
-   PASS  design       14 of 14 items passed, 154 s
-   PASS  bench        17 of 17 items passed, 208 s
-   PASS  placement    4 of 4 items passed, 248 s
-   PASS  coverage     3 of 3 items passed, 273 s
-   PASS  crossings    9 of 9 items passed, 545 s
-   PASS  grid         7 of 7 items passed, 587 s
-   PASS  equiv        6 of 6 items passed, 599 s
-   PASS  mutants      2 of 2 items passed, 599 s
-   PASS  lvs          7 of 7 items passed, 904 s
-   PASS  gatesim      24 of 24 items passed, 2218 s
-   PASS  drc          3 of 3 items passed, 2472 s
-   PASS  power        4 of 4 items passed, 3734 s
-   PASS  rtl          7 of 7 items passed, 3767 s
-   PASS  parasitics   3 of 3 items passed, 4046 s
-   PASS  electrical   13 of 13 items passed, 4046 s
-   PASS  slack        36 of 36 items passed, 4050 s
-   PASS  corners      11 of 11 items passed, 4051 s
-   PASS  clocks       19 of 19 items passed, 5565 s
-   PASS  constrained  19 of 19 items passed, 5565 s
-   PASS  exceptions   3 of 3 items passed, 5565 s
-   PASS  sdc          24 of 24 items passed, 5565 s
+   SIGNOFF FAIL tranent_dpd (not signed off): 26 passed; failed: routing; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-``lock``, ``frozen``, ``rebuilt`` and ``antenna`` were not applicable
-(this checkout has no locked copy beside it; ``signoff run --only lock``
-in the project's own checkout passes). ``drc`` has no marker beyond the
-16 rules that stock blocks break (48,763 markers there, not judged), on
-114 of the die's 570 windows. The worst slack in the sign-off's own
-reports::
+Its checks, in the order they ended::
+
+   PASS  size         2 of 2 items passed, 78 s
+   PASS  structure    7 of 7 items passed, 89 s
+   PASS  design       14 of 14 items passed, 110 s
+   PASS  bench        17 of 17 items passed, 188 s
+   PASS  coverage     3 of 3 items passed, 258 s
+   PASS  crossings    9 of 9 items passed, 460 s
+   PASS  equiv        6 of 6 items passed, 618 s
+   PASS  mutants      2 of 2 items passed, 709 s
+   PASS  gatesim      24 of 24 items passed, 2207 s
+   PASS  drc          3 of 3 items passed, 2515 s
+   PASS  lvs          7 of 7 items passed, 2724 s
+   PASS  power        4 of 4 items passed, 3742 s
+   PASS  rtl          7 of 7 items passed, 3810 s
+   PASS  grid         7 of 7 items passed, 3944 s
+   PASS  parasitics   3 of 3 items passed, 4265 s
+   PASS  electrical   13 of 13 items passed, 4265 s
+   PASS  slack        36 of 36 items passed, 4270 s
+   PASS  corners      11 of 11 items passed, 4270 s
+   PASS  clocks       19 of 19 items passed, 5637 s
+   PASS  constrained  19 of 19 items passed, 5637 s
+   PASS  exceptions   3 of 3 items passed, 5637 s
+   PASS  sdc          24 of 24 items passed, 5637 s
+   PASS  ir           2 of 2 items passed, 5938 s
+   PASS  placement    4 of 4 items passed, 5946 s
+   PASS  macros       15 of 15 items passed, 6118 s
+   FAIL  routing      5 of 7 items passed, 6936 s
+           fail rules/Lef58CutSpacingTable/V4: 1 in .../routing/violations.txt: clk_core_region_290_out at 173.652 18.588 um
+           fail rules/Min_Area/M4: 1 in .../routing/violations.txt: clk_core_region_298_out at 184.203 48.396 um
+   PASS  goals        6 of 6 items passed, 0 s
+
+``lock``, ``frozen``, ``rebuilt``, ``antenna``, ``levels``, ``faults``
+and ``record`` were not applicable (this checkout has no locked copy beside
+it; ``signoff run --only lock`` in the project's own checkout passes).
+``drc`` has no marker beyond the 16 rules that stock blocks break (48,763
+markers there, not judged), on 114 of the die's 570 windows. ``ir`` read
+1.54% (9.68 mV) on ``VDD`` and 1.49% (9.41 mV) on ``VSS`` at 111.8 mW on
+the workload, fed over the 27 M7 pin shapes of each rail. The worst slack
+in the sign-off's own reports::
 
    mode   corner  setup      hold
    func   SS      +2.9 ps    +19.1 ps
@@ -218,17 +230,32 @@ reports::
    shift  SS      +900.1 ps  +19.1 ps
    shift  FF      +952.5 ps  +0.7 ps
 
-These equal the flow's own check rounds to 0.1 ps.
+These equal the flow's own check rounds to 0.1 ps. The own checks of the
+second ``make signoff-checks`` gave the figures above again, and
+``views-check`` read 11 views with 92 figures within 10 ps (worst
+0.01 ps).
 
-Not run
--------
+The routing check's two markers
+-------------------------------
 
-``ir``, ``macros``, ``routing``, ``goals``, ``levels``, ``faults`` and
-``record`` had not ended when it was stopped, and a second sign-off
-run of those checks (``--only``, started at 00:39) had not ended either.
-Their results are not known for this run. ``routing`` passed on
-``full-7``, ``ir`` on ``full-8`` (1.54% VDD, 1.49% VSS), and
-``macros`` and ``goals`` on ``full-8``;
-the clock hops and the M1 bypass are new wires that ``routing`` has not
-read. The next step is ``make signoff-checks`` on this run's final
-database, which the saved stages allow without routing again.
+Both lie on wires of the clock hops. ``clk_core_region_290_out`` had two
+long runs, and the step bridged both on M5 tracks 0.048 um apart, each
+with a V4 cut at y 18.588: the two cuts of one net broke the V4 cut
+spacing table (0.034 um between edges). The step added a bridge's shapes
+to its obstacles only once the whole net was rewired, so the second bridge
+did not see the first. On ``clk_core_region_298_out`` the bridge landed on
+a via stacked on the M3 piece, 0.033 um from the stack, and the M4 pad
+between the two vias was 0.073 um long, under M4's minimum area (0.002
+um2 at 0.024 um wide). The step checked metal spacing on M4 and M5 only.
+
+The step now keeps new V3 and V4 cuts 0.036 um from every other cut, the
+net's own included, adds each bridge to its obstacles at once, and draws a
+stacked pad and a short bridge long enough for the minimum area
+(``f884368``). Run on this route's ``5_4_eco_route.odb``, it lifted the
+same seven runs, the second run of ``clk_core_region_290_out`` now on M5
+at x 174.108 from y 16.572 to 21.228. The router's own check
+(``drt::check_drc``) in six boxes of 12 by 12 um around the hops found
+both markers on ``6_final.odb`` and neither on the new database. The
+other markers in the boxes, all on other nets, were the same on both, and
+the sign-off's routing check, which cuts the die into its own tiles,
+reported none of them. ``full-9b`` takes this route on from there.

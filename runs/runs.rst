@@ -308,15 +308,17 @@ Records of the runs that decided something are in this folder.
      - ``hops-1.rst``
    * - ``full-9``
      - ``9948246``, taken on at ``79ea2e5``, ``33cbca0``, ``2eaed18``
-       and ``150efbb``
+       and ``150efbb``; sign-off again at ``ed912ed``
      - clean ``make signoff`` cut by three stops and taken on from its
        saved stages; ECO route, clock hops, M1 jumpers, threshold swaps,
-       final stage, GDS; sign-off cut by the stop at its end
-     - +2.9 (flow, after the swaps)
+       final stage, GDS; ``SIGNOFF FAIL``, 26 checks passed, ``routing``
+       failed on two markers on the clock hops' wires
+     - +2.9 (flow and sign-off, after the swaps)
      - 0
-     - +0.7 at FF (flow)
+     - +0.7 at FF (flow and sign-off)
      - 0
-     - 0 after the ECO route; sign-off ``drc`` passes
+     - 0 after the ECO route; sign-off ``drc`` passes; sign-off
+       ``routing``: 2 markers (V4 cut spacing, M4 minimum area)
      - 133,217 instances, utilization 54.78%, 5.2% SLVT
      - ``full-9.rst``
    * - ``jumpers-1``
