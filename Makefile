@@ -303,6 +303,8 @@ signoff-function:
 # command beside the views and the project's own checks. Every check runs,
 # and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 11
+# The release adds --release: its bars apply, and an open item fails
+SIGNOFF_FLAGS ?= --record
 FINAL_CHECKS := check-floorplan cross-ratio clock-report reset-x scan-flush test-scan-flush
 FINAL_ARGS := CHECK_DB=$(RESULTS)/6_final.odb CHECK_FLAGS=--routed CLOCK_DB=$(RESULTS)/6_final.odb \
   CLOCK_SPEF_SLOW=$(RESULTS)/6_final.spef CLOCK_SPEF_FAST=$(RESULTS)/6_final.spef \
@@ -318,7 +320,7 @@ signoff:
 
 signoff-checks:
 	status=0; \
-	signoff run signoff/tranent_dpd.toml -j $(SIGNOFF_JOBS) --record > build/signoff.log 2>&1 & signoff_job=$$!; \
+	signoff run signoff/tranent_dpd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1 & signoff_job=$$!; \
 	$(MAKE) views VIEWS_THREADS=2 VIEWS_MAKE_GDS=0 || status=1; \
 	$(MAKE) views-check VIEWS_THREADS=2 || status=1; \
 	$(MAKE) own-checks || status=1; \
