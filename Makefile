@@ -303,7 +303,8 @@ signoff-function:
 # command beside the views and the project's own checks. Every check runs,
 # and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 11
-# The release adds --release: its bars apply, and an open item fails
+# A release gives --release alone: its bars apply, an open item fails, and
+# the figures are compared with runs/signoff.csv, so it cannot record
 SIGNOFF_FLAGS ?= --record
 FINAL_CHECKS := check-floorplan cross-ratio clock-report reset-x scan-flush test-scan-flush
 FINAL_ARGS := CHECK_DB=$(RESULTS)/6_final.odb CHECK_FLAGS=--routed CLOCK_DB=$(RESULTS)/6_final.odb \
