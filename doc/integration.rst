@@ -197,8 +197,10 @@ at every crossing. The block uses no layer above M7.
 
 The specification allows the block a static drop of 3% of the supply on
 each rail, measured from its M7 pins at SS, and the chip's own grid down to
-those pins comes on top. Sign-off measured 1.55% (9.8 mV) on the worse rail at 110.3 mW on
-the workload of run ``full-4``, fed over every M7 strap. An estimate on the
+those pins comes on top. Sign-off measured 1.54% (9.68 mV) on ``VDD``
+and 1.49% (9.41 mV) on ``VSS`` at 111.8 mW on the workload of run
+``full-9`` (Ninth full run), fed over the 27 M7 pin shapes of each rail.
+The worst points lie at the solver lanes' register files. An estimate on the
 clock-tree database of run ``full-3``, fed at 16 um points every 50 um on
 M7 instead, dropped 4.8% on ``VDD`` and 6.1% on ``VSS``, so your M8 and M9
 grid must spread the current along the straps. For the drop analysis, each 256x64 macro is
