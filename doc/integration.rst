@@ -1,7 +1,7 @@
 Tranent-DPD integration notes
 =============================
 
-``tranent_dpd`` is one flat hard block of 292.248 x 184.680 um. You place it
+``tranent_dpd`` is one flat hard block of 291.654 x 184.140 um. You place it
 with its ``clk_core`` pin at the southwest corner, next to the clock
 generator, with the reference tap and the actuators to the north, the
 observation receiver to the east and the register ring to the west. The
@@ -54,7 +54,7 @@ the ``clk_core`` pin at SS are:
      - 325.8 to 368.9
      - 420
 
-These are the routed figures of run ``full-9`` (Ninth full run) in its
+These are the routed figures of release 1.0 (run ``full-9b``) in its
 final database, with the flow's extraction. The six root-branch registers
 of ``u_clocking`` are the ``clk_core`` sinks at 112.0 to 112.4 ps, and the
 tree's own sinks start at 301.8 ps. Every sink meets its target.
@@ -172,7 +172,7 @@ and strobes with the same budgets.
      - 3 (``DLLx1``), where a chain passes from the ``clk_core`` tree to
        the ``clk_ring``, ``clk_smp`` or ``clk_obs`` tree
 
-The chain figures are from run ``full-9`` (Ninth full run), whose final
+The chain figures are from release 1.0 (run ``full-9b``), whose final
 netlist flushes all eight chains, and the lengths and orders of each
 build are in ``scan_chains.txt`` in the flow's reports folder. Chains 0 to
 6 hold 1,854 flops and chain 7 holds 1,853. The lockups sit in chain 0
@@ -198,9 +198,9 @@ at every crossing. The block uses no layer above M7.
 The specification allows the block a static drop of 3% of the supply on
 each rail, measured from its M7 pins at SS, and the chip's own grid down to
 those pins comes on top. Sign-off measured 1.54% (9.68 mV) on ``VDD``
-and 1.49% (9.41 mV) on ``VSS`` at 111.8 mW on the workload of run
-``full-9`` (Ninth full run), fed over the 27 M7 pin shapes of each rail.
-The worst points lie at the solver lanes' register files. An estimate on the
+and 1.49% (9.41 mV) on ``VSS`` at 111.8 mW on the workload of release
+1.0 (run ``full-9b``), fed over the 27 M7 pin shapes of each rail. The
+worst points lie at the solver lanes' register files. An estimate on the
 clock-tree database of run ``full-3``, fed at 16 um points every 50 um on
 M7 instead, dropped 4.8% on ``VDD`` and 6.1% on ``VSS``, so your M8 and M9
 grid must spread the current along the straps. For the drop analysis, each 256x64 macro is

@@ -333,3 +333,15 @@ Records of the runs that decided something are in this folder.
      - no marker beyond the stock rules (1 before); ``lvs`` passes
      - as ``full-8b``
      - ``jumpers-1.rst``
+   * - ``full-9b``
+     - ``f884368``; sign-off at ``10248c7``
+     - ``full-9``'s ECO route with the corrected clock hops, M1 jumpers,
+       threshold swaps, final stage, GDS; sign-off with ``--release``:
+       ``SIGNOFF PASS``, 29 checks passed; release 1.0
+     - +2.9 (flow and sign-off)
+     - 0
+     - +0.65 at FF (sign-off)
+     - 0
+     - sign-off ``routing`` 0 violations, ``drc`` and ``lvs`` pass
+     - 133,217 instances, utilization 54.78%, 5.2% SLVT
+     - ``full-9b.rst``, ``release-1.0.rst``
