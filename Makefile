@@ -217,7 +217,7 @@ CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
 GRID_DB ?= $(RESULTS)/2_floorplan.odb
 OPENROAD_PYTHON = openroad -python -no_init -exit
 
-.PHONY: check-floorplan check-logs check-sdc test-checks signoff-early ci-flow
+.PHONY: check-floorplan check-logs check-sdc test-checks signoff-early ci-flow ci-place
 check-floorplan:
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py --db $(CHECK_DB) --config flow/config.mk \
 	  --report $(REPORTS)/check_floorplan.txt $(CHECK_FLAGS)
@@ -281,11 +281,16 @@ signoff-early:
 # the speed script of the full flow, and places without timing weights, to
 # stay within 20 minutes. It leaves timing to the full flow, so its netlist
 # is not the release's: at ed912ed it had 118,870 cells against 115,373.
+# The four-state reset simulation needs only the netlist, so it runs
+# beside placement.
 ci-flow:
 	$(MAKE) synth FLOW_ARGS="ABC_AREA=1 $(FLOW_ARGS)"
+	$(MAKE) -j2 --output-sync=target ci-place reset-x
+	$(MAKE) -j3 --output-sync=target check-logs check-sdc check-floorplan signoff-early
+
+ci-place:
 	$(MAKE) floorplan
 	$(MAKE) global-place FLOW_ARGS="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 $(FLOW_ARGS)"
-	$(MAKE) -j4 --output-sync=target check-logs check-sdc check-floorplan test-checks signoff-early reset-x
 
 .PHONY: clean-flow
 clean-flow:
@@ -337,10 +342,10 @@ own-checks:
 	done; \
 	exit $$status
 
-# The README's test command. The function checks and the flow run side by
-# side to keep CI near 15 minutes.
+# The README's test command. The function checks, the checks' own tests
+# and the flow run side by side to keep CI near 15 minutes.
 ci:
-	$(MAKE) -j3 --output-sync=target model-tests signoff-function ci-flow
+	$(MAKE) -j4 --output-sync=target model-tests signoff-function test-checks ci-flow
 
 # Layout pictures: the placed design, the routed design with the macros and
 # the M7 supply straps, and the flow's own picture of the clock nets
