@@ -98,11 +98,13 @@ eco-rounds:
 	test -s $(RESULTS)/5_4_eco_setup.odb
 
 # The detailed route of the rounds' result, which can run again alone. It
-# moves the cells of FIX_MOVES first. On full-5 and full-7 this route
-# joined two VIA12 of net _097041_ with an M1 wire across the V0 of pin B
-# of _171195_ (OR2x2), so the merged M1 enclosed that V0 on all four sides,
-# and the sign-off's DRC marked V0.M1.AUX.3 there.
-FIX_MOVES ?= _171195_
+# moves the cells of FIX_MOVES first, by their netlist names, so the list
+# holds only cells of the netlist that is being routed. None is moved by
+# default. Release 1.0 (commit 10248c7) moved _171195_ (OR2x2), because on
+# full-5 and full-7 this route joined two VIA12 of net _097041_ with an M1
+# wire across the V0 of its pin B and the sign-off's DRC marked
+# V0.M1.AUX.3 there.
+FIX_MOVES ?=
 .PHONY: eco-route
 eco-route:
 	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_route.odb $(RESULTS)/5_4_eco_hops.odb

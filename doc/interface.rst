@@ -474,7 +474,9 @@ Where requests meet
        (about 2,700 cycles after that chain's capture ends)
    * - ``ENABLE`` cleared during a sweep
      - the chain in progress finishes, its coefficients are sent, and no
-       new capture starts
+       new capture starts. A chain is in progress from the start of its
+       first half-capture. A chain that is armed but has not started its
+       first half is dropped
    * - A snapshot load while the solver writes a new set
      - waits until the set is complete and loads the new set
    * - A coefficient read while the solver updates the coefficients
@@ -527,8 +529,10 @@ Resets
      - What it does
    * - ``rst_core_n`` alone
      - clears every register of the core, sample and observation domains
-       but the dividers, which keep running. ``coef_valid`` falls at the
-       first ``clk_smp`` edge with the reset. The ring node withdraws its
+       but the dividers, which keep running. The reset reaches the core at
+       the third ``clk_core`` edge after ``rst_core_n`` falls.
+       ``coef_valid`` falls at the first ``clk_smp`` edge after that and
+       stays low until the reset has ended. The ring node withdraws its
        request, discards its held commands and answers busy. After the
        reset, ``PHASE_KNOWN`` is clear until a ``div_sync`` pulse.
    * - ``rst_ring_n`` alone

@@ -10,6 +10,7 @@ module dpd_capture_ctrl (
   input  logic [5:0]   arm_chain,
   input  logic         arm_bank,
   input  logic         proc_bank,
+  output logic         capture_busy,
   output logic         capture_done,
   output logic         capture_abort,
   output logic [5:0]   target_chain,
@@ -137,6 +138,9 @@ module dpd_capture_ctrl (
       endcase
     end
   end
+
+  // A capture is under way from its first running half until it is done
+  assign capture_busy = state_q == RUN || (state_q == WAIT && half_q);
 
   // Take the chain and bank when armed
   always_ff @(posedge clk) begin

@@ -111,12 +111,17 @@ module dpd_coef_out (
 
   // Stream the set on the sample clock
   logic known_q;
+  logic stream_reset;
   logic [3:0] index_next;
 
   assign index_next = coef_index + 4'd1;
 
+  // Take the core reset as well as smp_reset, because the core side clears
+  // its request one sample edge before smp_reset arrives
+  assign stream_reset = smp_reset || core_reset;
+
   always_ff @(posedge smp_clk) begin
-    if (smp_reset) begin
+    if (stream_reset) begin
       known_q <= 1'b0;
       coef_valid <= 1'b0;
       coef_index <= '0;

@@ -14,6 +14,7 @@ module dpd_sequencer (
   output logic [5:0]  arm_chain,
   output logic        arm_bank,
   output logic        proc_bank,
+  input  logic        capture_busy,
   input  logic        capture_done,
 
   output logic        search_start,
@@ -132,7 +133,10 @@ module dpd_sequencer (
   logic proc_free;
   logic start_ready;
   logic start_capture;
+  logic disarm;
 
+  // A cleared enable drops only a capture that has no half under way
+  assign disarm = arm && !enable && !capture_busy && !capture_done;
   assign capture_taken = capture_done && (arm || disarmed);
   assign proc_free = proc_state == PROC_IDLE || proc_finish;
   assign start_ready = proc_free && ready_wait;
@@ -148,12 +152,12 @@ module dpd_sequencer (
       ready_bank <= 1'b0;
       ready_chain <= 6'd0;
     end else begin
-      disarmed <= arm && !enable && !capture_done;
+      disarmed <= disarm;
       if (choose_encode && enable) begin
         arm <= 1'b1;
         arm_chain <= lowest;
         arm_bank <= !proc_bank;
-      end else if (capture_taken || !enable) begin
+      end else if (capture_taken || disarm) begin
         arm <= 1'b0;
       end
       if (capture_taken && !start_capture) begin

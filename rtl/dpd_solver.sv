@@ -933,9 +933,10 @@ module dpd_solver
     end
   end
 
+  // Check an entry only with a row, since pass_entry loads one cycle into the pass
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (!reset && phase == PHASE_PASSES && pass_entry[l][10]) begin
+      if (!reset && phase == PHASE_PASSES && row_valid && pass_entry[l][10]) begin
         assert (ROW_OWNER[pass_entry[l][9:5]] == 2'(l));
       end
       if (!reset && lane_3[l].op && lane_3[l].b_source == SOURCE_SOLUTION) begin

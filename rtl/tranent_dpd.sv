@@ -55,6 +55,7 @@ module tranent_dpd (
   logic [1:0]   ref_ok;
   logic [63:0]  obs_word;
   logic [1:0]   obs_ok;
+  logic         capture_busy;
   logic         capture_done;
   logic         capture_abort;
   logic [3:0]   ref_ram_ce;
@@ -210,6 +211,7 @@ module tranent_dpd (
     .arm_chain          (arm_chain),
     .arm_bank           (arm_bank),
     .proc_bank          (proc_bank),
+    .capture_busy       (capture_busy),
     .capture_done       (capture_done),
     .capture_abort      (capture_abort),
     .target_chain       (target_chain),
@@ -309,6 +311,7 @@ module tranent_dpd (
     .arm_chain       (arm_chain),
     .arm_bank        (arm_bank),
     .proc_bank       (proc_bank),
+    .capture_busy    (capture_busy),
     .capture_done    (capture_done),
     .search_start    (search_start),
     .search_done     (search_done),

@@ -17,11 +17,11 @@ SKEW_LIMIT = 80.0
 SKEW_CLOCKS = ("clk_core", "clk_smp", "clk_obs")
 FIELDS = {"SINK": 6, "UNCLOCKED": 4, "DONE": 6}
 
-# The clock structure clocks the dividers and the divider control from the
-# root branch, ahead of the tree, so they are held to the insertion limit but
-# kept out of the skew figure
-ROOT_BRANCH = ("u_clocking.smp_divider_q", "u_clocking.obs_divider_q", "u_clocking.phase[",
-               "u_clocking.sync_phase[")
+# The two divider registers are clocked from the root branch, ahead of the
+# tree. Their outputs are the divided clocks, whose sinks are held to the
+# cross-ratio skew, so they are held to the insertion limit but kept out of the
+# clk_core skew figure.
+ROOT_BRANCH = ("u_clocking.smp_divider_q", "u_clocking.obs_divider_q")
 
 
 def fail(message):

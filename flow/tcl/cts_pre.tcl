@@ -134,10 +134,10 @@ foreach iterm [[[$core_mux findITerm Y] getNet] getITerms] {
 }
 puts "cts_pre: root buffers of $root_buffer after the muxes, core root net [$root_net getName]"
 
-# Hold the divider registers off the tree while it is built. The div_sync
-# port register stays on the tree, because its port budget counts from the
-# mean clock arrival at the port registers.
-set register_pattern {^u_clocking\.(smp_divider_q|obs_divider_q|phase|sync_phase)(\\?\[[0-9]+\\?\])?(\$.*)?$}
+# Hold the two divider registers off the tree while it is built, so that the
+# divided trees start early. Their control (phase, sync_phase, div_sync_q)
+# stays on the tree with every other clk_core register.
+set register_pattern {^u_clocking\.(smp_divider_q|obs_divider_q)(\$.*)?$}
 set held_root_pins {}
 foreach iterm [$root_net getITerms] {
   if {![$iterm isInputSignal]} continue
@@ -146,8 +146,8 @@ foreach iterm [$root_net getITerms] {
   lappend held_root_pins [list [$inst getName] [[$iterm getMTerm] getName]]
   $iterm disconnect
 }
-if {[llength $held_root_pins] < 3} {
-  error "cts_pre: only [llength $held_root_pins] divider registers on the root net"
+if {[llength $held_root_pins] != 2} {
+  error "cts_pre: [llength $held_root_pins] divider registers on the root net, not 2"
 }
 puts "cts_pre: held [llength $held_root_pins] divider registers off the tree"
 
