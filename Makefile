@@ -306,6 +306,18 @@ model-tests:
 signoff-function:
 	signoff run signoff/tranent_dpd.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff-function
 
+# The bench from random register values, as silicon starts. The sign-off
+# bench starts every register at 0, so a register that is read before its
+# first load shows only here. The bench judges the design's assertions once
+# the power-up reset holds every domain, and test=reset_ring is the shortest
+# run that reaches the first normal-equation pass after power-up.
+BENCH_RANDOM_RUNS ?= test=reset_ring
+BENCH_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
+.PHONY: bench-random
+bench-random:
+	$(PYTHON) scripts/bench_random.py --work build/bench_random --runs $(BENCH_RANDOM_RUNS) \
+	  --seeds $(BENCH_RANDOM_SEEDS) --jobs 4
+
 # Full sign-off from a clean checkout: the flow to GDS, then the sign-off
 # command beside the views and the project's own checks. Every check runs,
 # and the target fails if any of them failed.
@@ -344,10 +356,11 @@ own-checks:
 	done; \
 	exit $$status
 
-# The README's test command. The function checks, the checks' own tests
-# and the flow run side by side to keep CI near 15 minutes.
+# The README's test command. The function checks, the checks' own tests,
+# the bench from random starts and the flow run side by side to keep CI
+# within 20 minutes.
 ci:
-	$(MAKE) -j4 --output-sync=target model-tests signoff-function test-checks ci-flow
+	$(MAKE) -j4 --output-sync=target model-tests signoff-function test-checks ci-flow bench-random
 
 # Layout pictures: the placed design, the routed design with the macros and
 # the M7 supply straps, and the flow's own picture of the clock nets

@@ -233,6 +233,20 @@ Changes to the plan
      - design
      - port skew and setup from ``div_sync_q`` to the divider control
      - sign-off ``clocks`` and ``slack`` on run ``full-2``
+   * - CH-4
+     - The divider control (``phase`` and ``sync_phase``) moves from the
+       root branch to leaves of the tree at the origin, leaving only the
+       two divider registers on the root branch. On the root branch it sat
+       at 112 ps at SS in release 1.0 (run ``full-9b``) against 302 to
+       347 ps for the tree's sinks, and ``phase`` feeds ``clk_core``
+       registers of the capture control, so those paths carried about
+       200 ps of skew inside ``clk_core``. The paths from the control to
+       the divider registers now launch about 200 ps after their capture
+       clock, through a 2-bit increment, a compare and a mux.
+     - design
+     - ``clk_core`` skew over every register and macro clock pin but the
+       two dividers, and setup into the dividers
+     - ``clock_report``, sign-off ``slack``
 
 Review of the changes
 ---------------------
@@ -323,6 +337,80 @@ fix states for RC-1 and RC-2, which the plan did not say.
        and four lanes are not run in the bench.
      - turnaround assertion at three lanes; open at four
 
+Review of CH-4 and two interface rules
+--------------------------------------
+
+CH-4 and two rules of the interface were reviewed the same way, against
+the requirements, ``doc/plan.rst`` and ``doc/interface.rst`` alone: the
+outcome of clearing ``ENABLE`` while a chain is captured, and when a core
+reset clears ``coef_valid``. The review found the timing of CH-4 closed
+(about 730 ps of setup budget at SS into the divider registers, and the
+launch 80 to 100 ps after the capture at FF) and the following faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RD-1
+     - The paths from ``phase``, ``sync_phase``, ``div_sync_q`` and the
+       core reset into the divider registers carry about 235 ps of clock
+       skew, and the plan did not say that the dividers are left out of
+       the ``clk_core`` skew figure or why.
+     - minor
+     - The plan states the exception and its reason: clocked from the
+       tree, the dividers would put the divided sinks past the 420 ps
+       insertion limit.
+     - ``clock_report``, sign-off ``slack``
+   * - RD-2
+     - After ``ENABLE`` is cleared, a half of the chain in progress can
+       abort, and the rule did not say whether the chain is then captured
+       again, waited for or dropped.
+     - serious
+     - The interface states it: a chain whose first half aborts after the
+       clear is dropped, and a second half that aborts is captured again
+       when the tap shows the chain.
+     - ``test=backpressure`` and ``test=lags`` clear ``ENABLE`` in half 0
+       and in half 1; an abort after the clear is not run
+   * - RD-3
+     - "Its coefficients are sent" contradicts a withheld update, which
+       sends nothing.
+     - minor
+     - The rule now says "unless its update is withheld".
+     - none
+   * - RD-4
+     - A core reset in the middle of a stream, or just after a set is
+       complete, lets the stream side take one more word, because it
+       leaves reset one ``clk_smp`` edge after the core side.
+     - serious
+     - The stream side takes the core reset too, so ``coef_valid`` falls at
+       the first ``clk_smp`` edge after the reset reaches the core. The
+       interface states that a word can still be taken at that edge and
+       that the rest of a cut stream is never sent.
+     - ``test=reset_core`` and ``test=reset_min``, with the stream idle
+       after one set, at both alignments of the reset to ``clk_smp``
+   * - RD-5
+     - A ring read whose command byte is decoded before the node sees the
+       core reset is discarded without the busy flag, and the next read
+       frame returns the data of the read before it.
+     - serious
+     - None yet. It lies in the ring node's handling of a core reset,
+       outside these changes, and is listed below.
+     - none
+   * - RD-6
+     - A ``div_sync`` pulse 4 cycles after ``rst_core_n`` falls can shorten
+       a ``clk_obs`` period before ``obs_reset`` is set. Pulses repeated
+       through the whole reset can leave ``clk_obs`` with no edge while the
+       core reset is high.
+     - minor
+     - None yet. The first case is harmless because the capture is
+       disarmed. The second is listed below.
+     - none
+
 Checks on the routed design
 ---------------------------
 
@@ -382,10 +470,26 @@ not fixed yet.
        ``test=rephase``.
      - ``runs/mutants.rst`` argues for each survivor why no port, register
        or cycle count can tell it from the design
-   * - The assertion ``a_ref_word_held`` in ``dpd_capture_ctrl`` fires before
-       the first reset when the RTL starts from random register values,
-       because it is disabled only by the synchronized reset.
-     - open; the bench runs from the tool's start state pass
+   * - From random register values, 13 assertions (``a_ref_word_held`` in
+       ``dpd_capture_ctrl`` among them) can fire at the first ``clk_core``
+       edges, because the synchronized reset that disables them starts
+       random too.
+     - the bench switches the assertions on once the power-up reset holds
+       every domain, and ``make bench-random`` runs it from random starts
+   * - In simulation a divided clock rises a delta after ``clk_core``,
+       because it comes from a flop, so a ``clk_smp`` or ``clk_obs``
+       register takes the new value of a ``clk_core`` register at a shared
+       edge, where the silicon takes the old one. Paths from ``clk_core``
+       into the divided domains therefore act one ``clk_core`` cycle early
+       in the RTL and zero-delay netlist simulations.
+     - open; the tests of the core reset run both alignments of the reset
+       to ``clk_smp``, and static timing covers the paths themselves
+   * - A ring read decoded before the node sees a core reset is lost
+       without the busy flag, and the next read returns older data (RD-5).
+     - open
+   * - Repeated ``div_sync`` pulses through a core reset can leave
+       ``clk_obs`` without an edge while the reset is high (RD-6).
+     - open
    * - Yosys dropped the flops of an unpacked array written in a generate
        loop on a gated clock, while Verilator simulated it correctly. The
        solver no longer uses that form; other units were not checked for it.

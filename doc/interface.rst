@@ -473,10 +473,12 @@ Where requests meet
      - takes effect at the next chain whose solution starts after the write
        (about 2,700 cycles after that chain's capture ends)
    * - ``ENABLE`` cleared during a sweep
-     - the chain in progress finishes, its coefficients are sent, and no
-       new capture starts. A chain is in progress from the start of its
-       first half-capture. A chain that is armed but has not started its
-       first half is dropped
+     - the chain in progress finishes, its coefficients are sent unless
+       its update is withheld, and no new capture starts. A chain is in
+       progress from the start of its first half-capture. A chain that is
+       armed but has not started its first half is dropped, and so is one
+       whose first half aborts after the clear. A second half that aborts
+       is captured again when the tap shows the chain
    * - A snapshot load while the solver writes a new set
      - waits until the set is complete and loads the new set
    * - A coefficient read while the solver updates the coefficients
@@ -530,9 +532,12 @@ Resets
    * - ``rst_core_n`` alone
      - clears every register of the core, sample and observation domains
        but the dividers, which keep running. The reset reaches the core at
-       the third ``clk_core`` edge after ``rst_core_n`` falls.
-       ``coef_valid`` falls at the first ``clk_smp`` edge after that and
-       stays low until the reset has ended. The ring node withdraws its
+       the third ``clk_core`` edge after ``rst_core_n`` falls, or the
+       fourth as the synchronizer resolves. ``coef_valid`` falls at the
+       first ``clk_smp`` edge after that and stays low until the reset has
+       ended. A word on the port can still be taken at that edge, and the
+       rest of a stream that the reset cuts short is never sent. The ring
+       node withdraws its
        request, discards its held commands and answers busy. After the
        reset, ``PHASE_KNOWN`` is clear until a ``div_sync`` pulse.
    * - ``rst_ring_n`` alone

@@ -643,25 +643,31 @@ non-default rule from the corner pin to a clock origin at the centre of the
 the clock gates and two fanout levels already take most of the 350 ps. The
 divided trees have far fewer sinks and one or two fewer levels, and they are
 built so that the divider delay plus their tree lands within 80 ps of
-``clk_core`` at every cross-ratio endpoint. The divider control is clocked
-from the root branch, beside the dividers, so that it does not launch from a
-late leaf. The ``div_sync`` port register sits beside them at the origin but
-on a leaf of the tree, because its port budget counts from the mean clock
+``clk_core`` at every cross-ratio endpoint. The two divider registers
+(``smp_divider_q`` and ``obs_divider_q`` in ``u_clocking``) are clocked from
+the root branch, beside the root muxes, so that the divided trees start as
+early as the ``clk_core`` tree. Their control (``phase`` and ``sync_phase``)
+and the ``div_sync`` port register sit beside them at the origin but on
+leaves of the tree, like every other ``clk_core`` register. The port
+register must be there because its budget counts from the mean clock
 arrival at the port registers, and each port register must lie within 5% of
 the period of that mean. SRAM clock pins join the register trees.
 ``clk_ring`` has a small tree in the west with its own scan mux.
 
-The six root-branch registers (``smp_divider_q``, ``obs_divider_q``,
-``phase`` and ``sync_phase`` in ``u_clocking``) are held to the insertion
-limit but are not counted in the ``clk_core`` skew, which is taken over the
-sinks of the tree. They generate the divided clocks and their phase, so
-they are clocked about 170 ps ahead of the mean leaf arrival at SS (run
-``full-1``) on purpose, to let the
-divided trees start as early as the ``clk_core`` tree. Counting them would
-report that intended offset as skew. Their paths to and from the tree are
-timed like any other with their own clock arrivals, so sign-off's setup and
-hold checks cover them. Every other flop, the core reset synchronizer
-included, is a sink of the tree.
+The divider registers are held to the insertion limit but are not counted
+in the ``clk_core`` skew. Their clock pins start ``clk_smp`` and
+``clk_obs``, so their timing shows at the divided sinks, which are held
+within 80 ps of ``clk_core`` at every cross-ratio endpoint. In release 1.0
+(run ``full-9b``) they were clocked at 112 ps at SS, about 190 ps ahead of
+the tree's earliest sinks, and the divided sinks followed their clock pins
+by 214 to 268 ps. Clocked from the tree at about 300 ps, the dividers would
+put the divided sinks past 500 ps, against the 420 ps limit. Their data
+inputs come from ``phase``,
+``sync_phase``, ``div_sync_q`` and the core reset on the tree, so each of
+those paths launches about 200 ps after its capture clock, which its few
+gate levels absorb in the 1,017 ps cycle. Every other ``clk_core``
+register and macro clock pin is a sink of the tree and counts in the
+skew.
 
 .. list-table::
    :header-rows: 1

@@ -445,8 +445,39 @@ module tranent_dpd_tb;
     end
   endfunction
 
+  // Core reset watch. It numbers the clk_core edges from e0, the first after rst_core_n falls.
+  longint reset_fall_cycle = 0;
+  bit reset_watch = 1'b0;
+  bit watch_third_smp = 1'b0;
+  int watch_valid_edges = 0;
+  int watch_transfers = 0;
+  string watch_first_valid = "";
+  string watch_first_transfer = "";
+
+  function automatic void watch_reset_edge();
+    longint number;
+    number = core_cycle - reset_fall_cycle - 1;
+    if (number == 2) watch_third_smp = 1'b1;
+    if (seen_valid && seen_ready) begin
+      if (watch_transfers == 0) begin
+        watch_first_transfer = $sformatf("at e%0d (index %0d, chain %0d, data %08h)", number, seen_index, seen_chain,
+                                         seen_data);
+      end
+      watch_transfers++;
+    end
+    if (coef_valid) begin
+      if (watch_valid_edges == 0) begin
+        watch_first_valid = $sformatf("from e%0d (index %0d, chain %0d, data %08h)", number, coef_index, coef_chain,
+                                      coef_data);
+      end
+      watch_valid_edges++;
+    end
+  endfunction
+
   function automatic void coef_monitor();
-    if (coef_low_check && coef_valid) begin
+    if (reset_watch) begin
+      watch_reset_edge();
+    end else if (coef_low_check && coef_valid) begin
       fail("coef_valid is high while the core is in reset or has no divider phase");
       return;
     end
@@ -1149,9 +1180,13 @@ module tranent_dpd_tb;
     sets_since_reset = 0;
     mask_shadow = '0;
     loading_shadow = LOADING_RESET;
+
+    // The reset reaches the core at the third clk_core edge after the fall, or the fourth as
+    // its synchronizer resolves, and coef_valid is low from the next clk_smp edge on
+    reset_fall_cycle = core_cycle;
     fork
       begin
-        wait_core(8);
+        while (core_cycle < reset_fall_cycle + 4) @(core_ticked);
         if (!rst_core_n) coef_low_check = 1'b1;
       end
     join_none
@@ -1190,6 +1225,53 @@ module tranent_dpd_tb;
     core_reset_end();
   endtask
 
+  // Minimum core reset with the stream idle after an odd number of sets. Its third clk_core
+  // edge, where the reset reaches the core, is a clk_smp edge when third_on_smp is set and
+  // lies between two otherwise. No word may be presented or transferred until the reset ends.
+  task automatic reset_idle_stream(input bit third_on_smp);
+    string where;
+    string transferred;
+    int sets;
+    sets = sets_since_reset;
+    if (third_on_smp) where = "idle-stream core reset with its third clk_core edge on a clk_smp edge";
+    else where = "idle-stream core reset with its third clk_core edge between clk_smp edges";
+    if (sets % 2 == 0) begin
+      fail($sformatf("%s: %0d sets accepted since the last core reset, not an odd number", where, sets));
+      return;
+    end
+    if (word_next != 0 || sets_pending() != 0 || coef_valid || ready_mode != 1) begin
+      fail("the coefficient stream is not idle with coef_ready high before the reset");
+      return;
+    end
+
+    // Fall inside a cycle whose edge three ahead is, or is not, a clk_smp edge. clk_smp rises
+    // where the phase turns even, so that edge is one when the phase now is odd.
+    do @(core_ticked); while (phase_model[0] != third_on_smp);
+    #(random_below(700) / 1000.0);
+    watch_third_smp = 1'b0;
+    watch_valid_edges = 0;
+    watch_transfers = 0;
+    reset_watch = 1'b1;
+    core_reset(40.0, random_below(4));
+
+    // Watch until the port checks take over after the reset
+    wait_core(8);
+    reset_watch = 1'b0;
+    if (watch_third_smp != third_on_smp) begin
+      fail($sformatf("%s: the reset did not fall where intended", where));
+      return;
+    end
+    if (watch_valid_edges != 0 || watch_transfers != 0) begin
+      transferred = "";
+      if (watch_transfers != 0) transferred = {" ", watch_first_transfer};
+      fail($sformatf("%s, %0d sets accepted before it: coef_valid high at %0d clk_smp edges %s, %0d words transferred%s",
+                     where, sets, watch_valid_edges, watch_first_valid, watch_transfers, transferred));
+      return;
+    end
+    note($sformatf("%s, %0d sets accepted before it: coef_valid low at every clk_smp edge, no word transferred", where,
+                   sets));
+  endtask
+
   task automatic ring_reset_begin();
     rst_ring_n = 1'b0;
     driven_live = 1'b0;
@@ -1222,6 +1304,8 @@ module tranent_dpd_tb;
   endtask
 
   // Power-up: both resets, a div_sync pulse inside, ring checks from the release on
+  bit assertions_on = 1'b0;
+
   task automatic power_up();
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
@@ -1230,6 +1314,15 @@ module tranent_dpd_tb;
     core_reset_held = 1'b1;
     wait_ring(4);
     ring_zero_check = 1'b1;
+
+    // Judge the design's assertions once the reset holds every domain. Until then the
+    // registers, the reset synchronizers among them, keep their start values, so an
+    // assertion that the reset disables can fire at the first edges from a random start.
+    if (!assertions_on) begin
+      $asserton;
+      assertions_on = 1'b1;
+      note("power-up reset holds every domain, assertions on");
+    end
     pulse_div_sync(random_below(4));
     phase_known_expected = 1'b1;
     wait_core(30);
@@ -1448,6 +1541,53 @@ module tranent_dpd_tb;
         return;
       end
     end
+  endtask
+
+  // Clear ENABLE once the tap has shown the given sample of the next chain presented. The
+  // chain's capture has started, so it must finish and stay active.
+  bit enable_cleared = 1'b0;
+
+  task automatic clear_enable_at(input int sample, input int half_end, input string where);
+    int cleared_at;
+    enable_cleared = 1'b0;
+    while (radio_state != 2 || cursor < sample) @(core_ticked);
+    ring_write(REG_CONTROL, 32'h0);
+    cleared_at = cursor;
+
+    // Check that the write lands inside the half, one held-word transfer after its frame
+    if (present_done || cleared_at > half_end - 64) begin
+      fail($sformatf("ENABLE clear %s came at sample %0d, too late for the half ending at %0d", where, cleared_at,
+                     half_end));
+      return;
+    end
+    note($sformatf("ENABLE cleared %s, frame done at sample %0d of chain %0d", where, cleared_at, present_chain));
+    check_register(REG_STATUS, STATUS_ACTIVE, STATUS_ACTIVE, $sformatf("STATUS.ACTIVE after the ENABLE clear %s", where));
+    enable_cleared = 1'b1;
+  endtask
+
+  // Show the chain that would come next with a break, and check that the block stays idle.
+  // A capture that started would abort at the break.
+  task automatic expect_sweep_stopped(input int slot, input int index, input int last_chain);
+    logic [31:0] expected;
+    if (!enable_cleared) begin
+      fail("ENABLE was not cleared during the capture");
+      return;
+    end
+    present(slot, index, 0, REF_WORDS, 300, GLITCH_TAG);
+    wait_core(200);
+    batch_begin();
+    void'(batch_read(REG_STATUS));
+    void'(batch_read(REG_CHAINS_DONE));
+    batch_run();
+    expected = sticky_expected | (phase_known_expected ? STATUS_PHASE_KNOWN : 32'h0) | 32'(last_chain) << 8;
+    if (read_data[0] != expected) begin
+      fail($sformatf("STATUS reads %08h after the sweep stopped, expected %08h", read_data[0], expected));
+    end
+    if (read_data[1] != 32'(sets_since_reset)) begin
+      fail($sformatf("CHAINS_DONE reads %0d after the sweep stopped, expected %0d", read_data[1], sets_since_reset));
+    end
+    expect_quiet(500, "after the sweep stopped");
+    note($sformatf("sweep stopped after chain %0d: no capture of chain %0d", last_chain, case_chain(slot, index)));
   endtask
 
   // Test: sustained sweep of the workload case
@@ -1888,6 +2028,11 @@ module tranent_dpd_tb;
     expect_set(0, first);
     expect_set(0, second);
     present(0, first, 0, REF_WORDS, -1, 0);
+
+    // Clear ENABLE in the first half of the second chain, which is still processed and sent
+    fork
+      clear_enable_at(200, REF_WORDS / 2, "in half 0 of the second chain");
+    join_none
     present(0, second, 0, REF_WORDS, -1, 0);
 
     // Hold the first set until the second is surely waiting for the buffer
@@ -1918,6 +2063,7 @@ module tranent_dpd_tb;
     sticky_expected = case_flags(0, first) | case_flags(0, second);
     check_chain_registers(0, second);
     check_snapshot_of_last();
+    expect_sweep_stopped(0, first, case_chain(0, second));
   endtask
 
   // Test: div_sync pulses during captures and streams
@@ -2168,6 +2314,9 @@ module tranent_dpd_tb;
     wait_sets(1, 80000, "the chain after the reset");
     sticky_expected = sticky_expected | case_flags(0, index);
     check_chain_registers(0, index);
+
+    // Reset with the stream idle after one set, reaching the core at a clk_smp edge
+    reset_idle_stream(1'b1);
   endtask
 
   // Test: reset of the ring alone
@@ -2352,6 +2501,9 @@ module tranent_dpd_tb;
     wait_sets(1, 80000, "the chain after the minimum reset");
     sticky_expected = case_flags(0, index);
     check_chain_registers(0, index);
+
+    // Reset with the stream idle after one set, reaching the core between clk_smp edges
+    reset_idle_stream(1'b0);
   endtask
 
   // Test: lags case, with the chain mask widened during the first capture
@@ -2370,8 +2522,16 @@ module tranent_dpd_tb;
     join
     for (int position = 1; position < chains; position++) begin
       clear_sticky();
+
+      // Clear ENABLE in the second half of the last chain, which is still processed and sent
+      if (position == chains - 1) begin
+        fork
+          clear_enable_at(REF_WORDS / 2 + 200, REF_WORDS, "in half 1 of the last chain");
+        join_none
+      end
       run_chain(0, sorted_index(0, position));
     end
+    expect_sweep_stopped(0, sorted_index(0, 0), case_chain(0, sorted_index(0, chains - 1)));
   endtask
 
   // Main sequence
@@ -2384,6 +2544,9 @@ module tranent_dpd_tb;
     if (random_state == 0) random_state = 32'h1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     verbose = $test$plusargs("verbose");
+
+    // Hold the design's assertions until the power-up reset
+    $assertoff;
     note($sformatf("seed %0d, clk_core period %0.6f ns", seed_value, core_period_ns));
     limit_ns = 900_000;
     fork
@@ -2445,6 +2608,7 @@ module tranent_dpd_tb;
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (!assertions_on) fail("the design's assertions were never switched on");
     if (!finished) begin
       finished = 1'b1;
       $display("BENCH PASS");
