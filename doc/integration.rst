@@ -55,9 +55,10 @@ the ``clk_core`` pin at SS are:
      - 420
 
 These are the routed figures of release 1.0 (run ``full-9b``) in its
-final database, with the flow's extraction. The six root-branch registers
-of ``u_clocking`` are the ``clk_core`` sinks at 112.0 to 112.4 ps, and the
-tree's own sinks start at 301.8 ps. Every sink meets its target.
+final database, with the flow's extraction. Six registers of
+``u_clocking``, the two dividers and their control, are the ``clk_core``
+sinks at 112.0 to 112.4 ps, and the tree's own sinks start at 301.8 ps.
+Every sink meets its insertion target.
 The timing models also carry the ``clk_core`` and ``clk_ring`` insertion
 as clock tree arcs.
 

@@ -1,6 +1,16 @@
 Mutants
 =======
 
+``signoff run signoff/tranent_dpd.toml --only design,bench,mutants,coverage
+-j 6`` on commit ``ed42714`` with the bench of ``762e5f4`` (run
+``mutants-10``) caught 29 of 30 mutants over all modules (96.7%, bar 85%)
+and 16 of 20 in control logic (80%, bar 70%), in 527 s. Its survivors 9,
+99, 101, 102 and 105 are five of the six survivors of ``mutants-9``, the
+last three under new numbers, and the sixth is no longer drawn. In the same
+run the bench passed 17 of 17 items, with ``bench_chain_cycles`` 32,570 and
+``bench_period_cycles`` 30,208, and coverage reached 98.5% of lines (1,983
+of 2,014) and 96.6% of branches (762 of 789).
+
 ``signoff run signoff/tranent_dpd.toml --only mutants -j 4`` on the working
 tree on top of ``06f3529`` (run ``mutants-9``) caught 29 of 30 mutants over
 all modules (96.7%, bar 85%) and 15 of 20 in control logic (75%, bar 70%),
@@ -28,9 +38,121 @@ same in both commits, so the draw is the same.
      - 29 of 30 (96.7%)
      - 15 of 20 (75%)
      - 9, 99, 101, 102, 103, 106
+   * - ``mutants-10``
+     - ``ed42714`` with the bench of ``762e5f4``
+     - 29 of 30 (96.7%)
+     - 16 of 20 (80%)
+     - 9, 99, 101, 102, 105
 
-In both runs the tool proved mutants 3 and 94 equivalent and set aside
-mutant 5, a clock gate's test enable, by its rule for scan mode.
+In all three runs the tool proved mutants 3 and 94 equivalent and set
+aside mutant 5, a clock gate's test enable, by its rule for scan mode.
+
+Survivors of ``mutants-10``
+---------------------------
+
+The mends of ``ed42714`` rewrote the reset branch of ``known_q`` in
+``dpd_coef_out`` as ``if (stream_reset)``, so survivor 101 of ``mutants-9``
+is no longer drawn. Each control mutant drawn after it moved down one
+number, and number 110 is a new one, the index compare of entry 8's buffer
+gate in ``dpd_coef_out`` stuck at 1, which was caught. The check was
+repeated with ``--only mutants -j 3`` on the RTL and bench of ``32011bc``,
+which are those of ``mutants-9`` (run ``mutants-9r``, 844 s). It gave the
+draw, verdicts and survivors of ``mutants-9``, and its ``mutants.csv``
+agrees with that of ``mutants-10`` in the change text of every entry, line
+numbers aside, once that one mutant is taken out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``mutants-10``
+     - ``mutants-9``
+     - Change in ``mutants.csv`` of ``mutants-10``
+   * - 9
+     - 9
+     - ``rtl/dpd_delay_search.sv:309: bit 0 of a constant inverted in 'if
+       (!walk_run) begin', in the logic of u_delay_search.code_q``
+   * - 99
+     - 99
+     - ``rtl/dpd_delay_search.sv:517: u_delay_search.fail0 inverted``
+   * - 101
+     - 102
+     - ``rtl/dpd_solver.sv:1668: 'control_3.copy && (control_3.buffer !=
+       1'(b)) && (control_3.index == 4'(e))' stuck at 0, in the logic of
+       u_solver.broadcast_copy_hit``
+   * - 102
+     - 103
+     - ``rtl/dpd_solver.sv:1594: u_solver.coef_u_pending stuck at 0 in
+       'coef_u_pending <= 1'b0;', in the logic of u_solver.coef_u_pending``
+   * - 105
+     - 106
+     - ``rtl/dpd_solver.sv:1765: the case match for 'if (settle_ready)
+       begin' stuck at 1, in the logic of u_solver.sigma_pending``
+
+The solver's lines are one further down than in ``mutants-9`` because of
+the comment added above the lane-ownership assertion. The broadcast term's text
+does not name its entry, but in the mutated netlists of both runs it drives
+the clock enable of ``u_solver.buffers[1].entries[14]``. Neither the delay
+search nor the solver's logic changed in ``ed42714``, so the arguments of
+the section on ``mutants-9`` below still hold for all five, and no check was
+added.
+
+Mutant 105
+^^^^^^^^^^
+
+``sigma_pending`` requests the one scale-path op of a solve that forms
+``sigma_m`` from the normalized energy and the root of ``E[16][16]``. The
+design sets it as the settle phase ends without a failure flag, and it is
+served after every other scale-path op, in the first free issue slot of the
+solve. ``sigma_m`` is read only as the factor of the 16 ``SCALE_COEF_V`` ops.
+
+The mutant takes the ``PHASE_SETTLE`` branch of the phase case in every
+phase, for ``sigma_pending`` alone. The flag is then set in the cycle after
+any cycle in which ``settle_ready`` holds with no failure flag, which is
+whenever the lanes, the root unit and the scale path are all empty. That is
+most of the passes phase and all of the idle phase. There the mutant issues
+a sigma op every seventh cycle. The flag is set, the op issues in the same
+cycle, the next cycle is the spacing cycle, the result arrives five cycles
+after the issue, and ``settle_ready`` holds again in the cycle after.
+
+In the cycle before the flag is set, no sum is due within ``MAC_LATENCY``
+cycles and nothing is in flight in the scale path. No lane result or pending
+op can therefore be ready in the issue cycle or in the spacing cycle behind
+it, and the extra op delays nothing.
+
+The last extra op before a solve issues by the first cycle of the settle
+phase at the latest, so its result has arrived by the sixth. ``settle_ready``
+cannot hold before the seventh cycle, because the last pass's sums land in
+its fifth and then need the root unit and the scale path. In the bench the
+phase lasts 22 cycles in every chain, and the last extra result arrives in
+its fifth.
+
+The root of ``E[16][16]`` and the normalized energy are loaded only from a
+pass result, before the solve. Every sigma op from the start of the solve to
+its last coefficient op therefore writes the value that the design's own op
+writes. The extra ops of the other phases write ``sigma_m`` while nothing
+reads it, and the next solve's own op writes it again before its use. No
+ring register shows ``sigma_m``, the scale path's activity or a cycle count
+of the solver. The extra ops need the failure flags clear, as the design's
+own does, so an aborted chain sees none once a flag is set.
+
+Two runs outside the repository back this. A copy of the bench that prints
+every change of every output port was built with the mutated netlist of
+``mutants-10`` and run through all 12 runs from zeros and from all ones
+(run ``trace-10``). With ``+signoff_mutant=105`` the trace was the same line
+for line as that of the unmutated netlist, and so were those of mutants 9,
+99, 101 and 102. A copy of the RTL with the mutation written into
+``dpd_solver`` and probes on the solver was run with the unchanged bench
+(run ``probe-105``). Over the 12 runs the mutant issued 128,484 extra sigma
+ops in 26 solves, 90,559 of them in the passes phase and 35,759 in the idle
+phase. The cycle of every phase change, coefficient write and
+``solve_done``, and ``sigma_m`` at every ``SCALE_COEF_V`` issue, were the
+same as on the unmutated RTL. None of the 1,794 sigma results of the solve
+phase changed ``sigma_m``, and no op was ready in a spacing cycle behind an
+extra issue. The probes of the workload run printed::
+
+   PROBE_SUMMARY sigma_issues by phase idle 3714 passes 17226 settle 0 solve 345 coef_wait 5 coef_write 10 abort 0
+   PROBE_SUMMARY spacing_blocked 0 settle_blocked 0 root16_outside_passes 0
+   SETTLE cycles 22 last sigma result in cycle 4
 
 Bench changes
 -------------
