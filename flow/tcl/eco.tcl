@@ -201,7 +201,13 @@ proc split_slow_nets {limit margin group_size buffer} {
   foreach line [split $text \n] {
     if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
       incr pins
-      dict set nets [get_full_name [get_nets -of_objects [get_pins $name]]] 1
+
+      # Take a top port by its own name, since it is not a cell pin
+      set object [get_pins -quiet $name]
+      if {$object eq ""} {
+        set object [get_ports $name]
+      }
+      dict set nets [get_full_name [get_nets -of_objects $object]] 1
     }
   }
   set count 0
