@@ -202,12 +202,17 @@ proc split_slow_nets {limit margin group_size buffer} {
     if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
       incr pins
 
-      # Take a top port by its own name, since it is not a cell pin
-      set object [get_pins -quiet $name]
-      if {$object eq ""} {
-        set object [get_ports $name]
+      # Take a top port's net from the database, since it is no cell pin
+      set pin [get_pins -quiet $name]
+      if {$pin ne ""} {
+        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+      } else {
+        set port [$block findBTerm $name]
+        if {$port eq "NULL"} {
+          error "split_slow_nets: $name is neither a cell pin nor a port"
+        }
+        dict set nets [[$port getNet] getName] 1
       }
-      dict set nets [get_full_name [get_nets -of_objects $object]] 1
     }
   }
   set count 0
