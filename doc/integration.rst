@@ -284,7 +284,4 @@ sign-off does. Set ``TRANENT_CORNER`` to ``slow`` or ``fast`` for a session
 with one corner, so that the macro derates of that corner apply, because
 without it the file takes the harsher derate of both. The files source the
 port budget procedures of the sign-off tool (``sdc.tcl``, found beside the
-``signoff`` command). OpenSTA escapes the brackets in the netlist's
-instance names, so the two patterns that name the output stages of the
-ring reset synchronizers (``stage_q?1?``) find no cell there, and the bounds on
-those two crossings are missing from a session that reads the netlist.
+``signoff`` command).

@@ -221,9 +221,11 @@ After power-up, hold ``rst_core_n`` and ``rst_ring_n`` low for at least
 pulse while ``rst_core_n`` is low. Release both resets. Configure the chain
 mask and the diagonal loading over the ring, then set ``CONTROL.ENABLE``.
 The block sweeps the enabled chains in ascending order and starts again
-after the highest. For each chain it captures a reference and an
-observation, estimates the 16 coefficients and streams them on the
-coefficient port.
+after the highest. When ``ENABLE`` is set again, the sweep goes on with the
+lowest enabled chain above the last chain chosen, also when that chain's
+capture was dropped, and after a core reset with the lowest enabled chain.
+For each chain it captures a reference and an observation, estimates the 16
+coefficients and streams them on the coefficient port.
 
 Capture
 ~~~~~~~
@@ -298,8 +300,9 @@ A frame has seven bytes:
      - 0
      - data, most significant byte first
 
-Bytes that do not belong to a complete frame, and frames for other
-addresses, are forwarded unchanged.
+Bytes outside a frame, and frames for other addresses, are forwarded
+unchanged. A frame to this node that is cut short keeps the changes made to
+the bytes forwarded before the cut.
 
 Writes
 ~~~~~~
@@ -334,16 +337,20 @@ A command crosses to ``clk_core`` by a return-to-zero request and
 acknowledge: the node holds the word and raises the request, the register
 file executes the command once and raises the acknowledge with the read
 data, the node takes the data and lowers the request, and the register file
-lowers the acknowledge. A transfer takes about seven ``clk_ring`` cycles, so
-back-to-back writes or back-to-back reads never find both held words full.
-A read right behind a write can find its predecessor read not yet
-completed and is then answered busy.
+lowers the acknowledge. A transfer frees its held word at most four
+``clk_ring`` cycles after the handover, and a ``SNAPSHOT_LOAD`` that meets a
+set being written waits at most 16 ``clk_core`` cycles more. A word handed
+over while the other held word waits is freed at most nine cycles after its
+handover. Back-to-back writes or back-to-back reads never find both held
+words full. A read right behind a write can find its predecessor read not
+yet completed and is then answered busy.
 
 Registers
 ---------
 
 Registers are 32 bits. Reads of unlisted addresses return 0 and writes to
-them, or to read-only fields, are ignored.
+them, or to read-only fields, are ignored. Bits that the tables do not name
+read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -377,7 +384,8 @@ them, or to read-only fields, are ignored.
      - ``LOADING``
      - RW
      - 0x0000_0400
-     - diagonal loading, Q30 (the reset value is 2^-20)
+     - diagonal loading, unsigned Q30 (0 to 4 less one step; the reset
+       value is 2^-20)
    * - 0x05
      - ``STATUS``
      - R, W1C
@@ -407,7 +415,7 @@ them, or to read-only fields, are ignored.
      - ``SNAPSHOT_LOAD``
      - W
      -
-     - a write of any value loads the snapshot
+     - a write of any value loads the snapshot, and a read returns 0
    * - 0x11
      - ``SNAPSHOT_CHAIN``
      - R
@@ -433,7 +441,8 @@ them, or to read-only fields, are ignored.
        (read only)
    * - 1
      - ``ACTIVE``
-     - a chain is being captured or processed (read only)
+     - a capture is armed, or a chain is being captured or processed (read
+       only)
    * - 2
      - ``PHASE_ERROR``
      - a ``div_sync`` pulse disagreed with the running phase
@@ -467,20 +476,23 @@ Where requests meet
    * - Case
      - Outcome
    * - A ring write to ``CHAIN_MASK_*`` during a sweep
-     - takes effect when the next chain is chosen; the chain in progress
-       finishes
+     - takes effect at the next choice. The next chain is chosen, and its
+       capture armed, when the chain before it starts its delay search or
+       when the sweep starts, and with no chain enabled the choice waits for
+       one. A chain already chosen is captured and sent even if the write
+       disables it
    * - A ring write to ``LOADING`` during a sweep
-     - takes effect at the next chain whose solution starts after the write
-       (about 2,700 cycles after that chain's capture ends)
+     - takes effect at the next chain whose normal equations start after
+       the write (about 3,700 cycles after that chain's capture ends)
    * - ``ENABLE`` cleared during a sweep
-     - the chain in progress finishes, its coefficients are sent unless
-       its update is withheld, and no new capture starts. A chain is in
-       progress from the start of its first half-capture. A chain that is
-       armed but has not started its first half is dropped, and so is one
-       whose first half aborts after the clear. A second half that aborts
-       is captured again when the tap shows the chain
+     - a chain with a capture half running or complete finishes and its
+       coefficients are sent unless its update is withheld. An armed capture
+       with no half running or complete is dropped, and no new capture
+       starts. A second half that aborts is captured again when the tap
+       shows the chain
    * - A snapshot load while the solver writes a new set
-     - waits until the set is complete and loads the new set
+     - waits until the set is complete, at most 16 ``clk_core`` cycles, and
+       loads the new set
    * - A coefficient read while the solver updates the coefficients
      - always returns the snapshot, never the live set
    * - A capture into a bank while it is read
