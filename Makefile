@@ -310,8 +310,10 @@ signoff-function:
 # bench starts every register at 0, so a register that is read before its
 # first load shows only here. The bench judges the design's assertions once
 # the power-up reset holds every domain, and test=reset_ring is the shortest
-# run that reaches the first normal-equation pass after power-up.
-BENCH_RANDOM_RUNS ?= test=reset_ring
+# run that reaches the first normal-equation pass after power-up. test=shift
+# runs here because the sign-off's bench holds twelve runs at most and its
+# list is full.
+BENCH_RANDOM_RUNS ?= test=reset_ring test=shift
 BENCH_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
 .PHONY: bench-random
 bench-random:

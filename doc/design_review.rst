@@ -307,7 +307,9 @@ fix states for RC-1 and RC-2, which the plan did not say.
        the frame bit set can go onto the ring.
      - minor
      - The integration notes ask for both resets after scan shift.
-     - not run in the bench, which does not shift
+     - ``test=shift`` returns from ``shift`` with both resets and checks
+       that the ring output is 0 during them. The RTL has no scan path,
+       so no run loads shifted values into the ring node.
    * - RC-5
      - The plan places the core reset synchronizer on the root branch of
        the ``clk_core`` tree, but lists only the six divider and phase

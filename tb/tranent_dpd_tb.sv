@@ -2319,6 +2319,100 @@ module tranent_dpd_tb;
     reset_idle_stream(1'b1);
   endtask
 
+  // Scan shift
+  //
+  // Every clock tree runs on clk_scan in mode shift, so the port and ring monitors stop
+  // before the entry and start again after the resets of the return.
+  task automatic shift_enter(input string where);
+    // Stop the monitors and drop the expected sets
+    coef_check_on = 1'b0;
+    coef_low_check = 1'b0;
+    set_queue_head = set_queue_tail;
+    word_next = 0;
+    ring_live = 1'b0;
+    wait_ring(2);
+
+    // Raise test_mode and scan_en between two clk_core edges, with clk_scan low for half a period
+    @(core_ticked);
+    #(random_below(800) / 1000.0);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    note($sformatf("shift entered %s", where));
+    #(5.0);
+    scan_clock_run = 1'b1;
+  endtask
+
+  // Shift for the given clk_scan cycles, then return to func with both resets and a div_sync pulse
+  task automatic shift_return(input int cycles);
+    // Shift random data
+    repeat (cycles) begin
+      @(negedge clk_scan);
+      scan_in = 8'(random_word());
+    end
+
+    // Drop scan_en and test_mode with clk_scan low, and end the tap's presentation
+    @(negedge clk_scan);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_clock_run = 1'b0;
+    scan_in = '0;
+    radio_stop();
+    note($sformatf("shift left after %0d clk_scan cycles", cycles + 1));
+
+    // Run in func for up to 40 ns before the resets, a gap that the notes leave open
+    #(random_below(40000) / 1000.0);
+
+    // Expect the reset state, with the ring node starting afresh
+    phase_known_expected = 1'b0;
+    sticky_expected = '0;
+    sets_since_reset = 0;
+    mask_shadow = '0;
+    loading_shadow = LOADING_RESET;
+    pending_read_valid = 1'b0;
+    power_up();
+    check_reset_values("after the return from shift");
+  endtask
+
+  // Test: scan shift entered inside each capture half and during processing
+  task automatic test_shift();
+    int index;
+    int chain;
+    int sample;
+    int delay;
+    index = sorted_index(0, 0);
+    chain = case_chain(0, index);
+    power_up();
+
+    // Enter shift inside half 0, then inside half 1, of a running capture
+    for (int half = 0; half < 2; half++) begin
+      enable_sweep(64'h1 << chain, expected_word(0, index, 5));
+      wait_core(32);
+      sample = half * REF_WORDS / 2 + 40 + random_below(400);
+      present_start(0, index, 0, REF_WORDS, -1, 0);
+      while (radio_state != 2 || cursor < sample) @(core_ticked);
+      shift_enter($sformatf("at sample %0d of chain %0d, in capture half %0d", cursor, chain, half));
+      shift_return(24 + random_below(24));
+    end
+
+    // Enter shift while the captured chain is processed
+    enable_sweep(64'h1 << chain, expected_word(0, index, 5));
+    wait_core(32);
+    present(0, index, 0, REF_WORDS, -1, 0);
+    delay = 500 + random_below(24000);
+    wait_core(delay);
+    shift_enter($sformatf("%0d clk_core cycles into the processing of chain %0d", delay, chain));
+    shift_return(24 + random_below(24));
+
+    // Capture the chain once more, and check its coefficients and registers
+    enable_sweep(64'h1 << chain, expected_word(0, index, 5));
+    wait_core(32);
+    expect_set(0, index);
+    present(0, index, 0, REF_WORDS, -1, 0);
+    wait_sets(sets_done + 1, 80000, "the chain after three returns from shift");
+    sticky_expected = case_flags(0, index);
+    check_chain_registers(0, index);
+  endtask
+
   // Test: reset of the ring alone
   task automatic test_reset_ring();
     int index;
@@ -2571,6 +2665,10 @@ module tranent_dpd_tb;
       "reset_ring": begin
         load_case(0, "workload");
         test_reset_ring();
+      end
+      "shift": begin
+        load_case(0, "workload");
+        test_shift();
       end
       "reset_min": begin
         load_case(0, "workload");
