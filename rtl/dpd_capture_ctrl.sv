@@ -3,6 +3,8 @@
 module dpd_capture_ctrl (
   input  logic         clk,
   input  logic         reset,
+  // read by the checks alone
+  input  logic         test_mode,
   input  logic [1:0]   phase,
   input  logic         phase_known,
   input  logic         phase_error,
@@ -204,11 +206,13 @@ module dpd_capture_ctrl (
   assign ref_rd_data = ref_ram_rdata[64*ref_sel_q +: 64];
   assign obs_rd_data = obs_ram_rdata[64*obs_sel_q +: 64];
 
-  // Check that every write takes a word launched two core edges earlier and held since
-  a_ref_word_held: assert property (@(posedge clk) disable iff (reset)
-    !(|ref_we_q) || ($past(smp_edge) && !smp_edge && ref_word == $past(ref_word)));
+  // Check that every write takes a word launched two core edges earlier and held since.
+  // In test mode every tree runs on clk_scan, so the checks pause there and at the first
+  // clk_core edge after it, whose $past values come from a clk_scan edge.
+  a_ref_word_held: assert property (@(posedge clk) disable iff (reset || test_mode)
+    !(|ref_we_q) || $past(test_mode) || ($past(smp_edge) && !smp_edge && ref_word == $past(ref_word)));
 
-  a_obs_word_held: assert property (@(posedge clk) disable iff (reset)
-    !(|obs_we_q) || ($past(obs_edge) && !smp_edge && obs_word == $past(obs_word)));
+  a_obs_word_held: assert property (@(posedge clk) disable iff (reset || test_mode)
+    !(|obs_we_q) || $past(test_mode) || ($past(obs_edge) && !smp_edge && obs_word == $past(obs_word)));
 
 endmodule

@@ -204,6 +204,7 @@ module tranent_dpd (
   dpd_capture_ctrl u_capture_ctrl (
     .clk                (core_clk),
     .reset              (core_reset),
+    .test_mode          (test_mode),
     .phase              (phase),
     .phase_known        (phase_known),
     .phase_error        (phase_error),
