@@ -1,20 +1,24 @@
 # Clock-tree hops lifted to M5
 
 import argparse
+import bisect
 import os
 import sys
 
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import LOWER_SEGMENT, clock_nets, is_leaf, wire_segments  # noqa: E402
+from check_floorplan import LOWER_SEGMENT, clock_nets, is_leaf, load, wire_segments  # noqa: E402
 
 # The detailed router has one layer range for every net, so it joins two
 # nearby loads of a clock-tree net with a straight M3 wire where the global
 # route gave it an M5 column. This step cuts each such run longer than the
 # floorplan rule allows at its longest gap between vias and joins the two
 # parts again with an M5 wire between their M4 wires, on a free M5 track.
-# A run it cannot lift stays as routed and is listed.
+# Where a whole gap cannot go because a via from M2 at the run's end would
+# lose its M3, the cut takes the middle of the gap and leaves that via a
+# stub long enough for a stacked via up to M4. A run it cannot lift stays
+# as routed and is listed.
 RUN_LAYER = "M3"
 BRIDGE_LAYER = "M5"
 LANDING_LAYER = "M4"
@@ -28,10 +32,20 @@ CUT_LAYERS = ("V3", "V4")
 SIDE_CLEARANCE = 0.050
 END_CLEARANCE = 0.070
 LANDING_MARGIN = 0.030
-EXTENSION_REACH = 0.200
+EXTENSION_REACH = 1.000
 STACK_PENALTY = 0.500
 VIA_SPACING = 0.100
 SEARCH = 4.0
+
+# M3 left open between two pieces of a cut run, as the tree nets' doubled
+# M3 spacing asks
+PIECE_GAP = 0.036
+
+# A stub reaches at most this far from its via. On full-10 the M4 tracks
+# next to the stubs' vias and the M5 tracks within 0.2 um of the runs were
+# mostly taken, so stubs take the first free track within this reach and M4
+# extensions and pads run up to EXTENSION_REACH.
+STUB_REACH = 0.600
 
 # Cuts of V3 and V4 keep the technology's cut spacing table (0.034 um
 # between edges, for cuts of one net too) with a margin. On full-9 two
@@ -292,35 +306,85 @@ def attachments(paths, x, low, high):
     return found
 
 
-def cut_options(run, vias, limit):
-    """Ways to cut the run, as (removed gaps, remaining pieces), best first.
+def cut_options(run, vias, limit, stub=None, shortest_cut=0):
+    """Ways to cut the run, as (removed spans, remaining pieces), best first.
 
-    A way is kept when every remaining piece is within limit and every via
-    from M2 still lands on a piece. One gap is tried before two, and a
-    longer cut before a shorter one.
+    A way is kept when every via from M2 still lands on a piece. Whole gaps
+    come first, one before two and a longer cut before a shorter one. Then
+    come cuts of at least shortest_cut in the middle of one gap, which leave
+    an end via from M2 a stub to one of the ends that stub(via, direction)
+    offers, longer cut first. Ways whose pieces are all within limit come
+    before ways that only shorten the run, and those go by their longest
+    piece.
     """
     _, low, high = run
     stops = sorted(set(vias) | {low, high})
     gaps = [(stops[i], stops[i + 1]) for i in range(len(stops) - 1)]
-    options = []
+
+    def down(stop):
+        return any(kind == "down" for kind, _ in vias.get(stop, []))
+
+    # Whole gaps
+    found = []
     choices = [(gap,) for gap in gaps] + [(gaps[i], gaps[j]) for i in range(len(gaps)) for j in range(i + 1, len(gaps))]
     for removed in choices:
-        pieces = []
-        for gap in gaps:
-            if gap in removed:
-                continue
-            if pieces and pieces[-1][1] == gap[0]:
-                pieces[-1] = (pieces[-1][0], gap[1])
-            else:
-                pieces.append(gap)
-        if any(end - start > limit for start, end in pieces):
+        found.append((0, len(removed), -sum(end - start for start, end in removed), list(removed), joined(gaps, removed)))
+
+    # Middle of one gap
+    for a, b in gaps:
+        if stub is None:
+            break
+        starts = stub(a, 1) if a == low and down(a) else [a]
+        ends = stub(b, -1) if b == high and down(b) else [b]
+        for start in starts:
+            for end in ends:
+                if (start, end) == (a, b) or end - start < shortest_cut:
+                    continue
+                pieces = joined(gaps, [(a, b)]) + [piece for piece in ((a, start), (end, b)) if piece[1] > piece[0]]
+                found.append((1, 1, start - end, [(start, end)], sorted(pieces)))
+
+    options = []
+    for rank, count, length, removed, pieces in found:
+        if any(down(stop) for stop in stops if not any(start <= stop <= end for start, end in pieces)):
             continue
-        if any(kind == "down" for stop in stops if not any(start <= stop <= end for start, end in pieces)
-               for kind, _ in vias.get(stop, [])):
+        longest = max([end - start for start, end in pieces], default=0)
+        if longest >= high - low:
             continue
-        options.append((len(removed), -sum(end - start for start, end in removed), list(removed), pieces))
-    options.sort(key=lambda option: option[:2])
-    return [(removed, pieces) for _, _, removed, pieces in options]
+        fits = longest <= limit
+        options.append(((not fits, longest if not fits else 0, rank, count, length), removed, pieces))
+    options.sort(key=lambda option: option[0])
+    return [(removed, pieces) for _, removed, pieces in options]
+
+
+def joined(gaps, removed):
+    """The gaps left after removing some, joined where they touch."""
+    pieces = []
+    for gap in gaps:
+        if gap in removed:
+            continue
+        if pieces and pieces[-1][1] == gap[0]:
+            pieces[-1] = (pieces[-1][0], gap[1])
+        else:
+            pieces.append(gap)
+    return pieces
+
+
+def stub_ends(via, direction, tracks, vias, margin, spacing, shortest, reach):
+    """Far ends of the M3 stubs from via that take a stacked via, shortest first.
+
+    Each stacked via goes on an M4 track at least spacing from every via on
+    the run and within reach of via, and its stub reaches margin past
+    it and is at least shortest long.
+    """
+    index = bisect.bisect_left(tracks, via)
+    order = tracks[index:] if direction > 0 else tracks[:index][::-1]
+    ends = []
+    for y in order:
+        if abs(y - via) + margin > reach:
+            break
+        if abs(y - via) >= max(spacing, margin) and all(abs(y - position) >= spacing for position in vias):
+            ends.append(via + direction * max(abs(y - via) + margin, shortest))
+    return ends
 
 
 class Obstacles:
@@ -330,6 +394,7 @@ class Obstacles:
         self.shapes = {layer: [] for layer in layers}
         self.unread = []
         self.block = block
+        self.windows = windows
         for inst in block.getInsts():
             if inst.getMaster().isBlock():
                 box = inst.getBBox()
@@ -370,10 +435,16 @@ class Obstacles:
         Clearances run across the layer's direction (M5 vertical, M4
         horizontal), and a shape of the same net on the same track joins.
         A cut keeps its clearance all round from every other cut, of its
-        own net too, except a cut in the same place.
+        own net too, except a cut in the same place. A shape whose
+        clearances reach past the windows is never clear, since nothing
+        was collected there.
         """
         layer, x0, y0, x1, y1 = shape
         dbu = self.block.getDbUnitsPerMicron()
+        reach = int(END_CLEARANCE * dbu)
+        if not any(window[1] <= x0 - reach and window[2] <= y0 - reach and x1 + reach <= window[3] and y1 + reach <= window[4]
+                   for window in self.windows):
+            return False
         if layer in CUT_LAYERS:
             gap = int(CUT_CLEARANCE * dbu)
             return not any(other != shape and other[1] < x1 + gap and other[3] > x0 - gap
@@ -597,22 +668,41 @@ def existing_bridge_vias(paths):
 def lift(block, net, paths, run, tracks, obstacles, limit):
     """New paths with the run cut and bridged, or a reason why not."""
     dbu = block.getDbUnitsPerMicron()
+    tech = block.getTech()
+    run_layer = tech.findLayer(RUN_LAYER)
     x, low, high = run
     vias = attachments(paths, x, low, high)
-    options = cut_options(run, vias, limit)
+    margin = int(LANDING_MARGIN * dbu)
+    spacing = int(VIA_SPACING * dbu)
+    shortest = min_length(block, run_layer, net)
+    landing_tracks = sorted(block.findTrackGrid(tech.findLayer(LANDING_LAYER)).getGridY())
+
+    def stub(via, direction):
+        return stub_ends(via, direction, landing_tracks, vias, margin, spacing, shortest, int(STUB_REACH * dbu))
+
+    shortest_cut = int(PIECE_GAP * dbu) + width(net, run_layer)
+    options = cut_options(run, vias, limit, stub, shortest_cut)
     if not options:
-        return None, "no cut between vias leaves pieces within %.1f um" % (limit / dbu)
+        return None, "no cut between vias or stubs shortens the run"
     segments = run_segments(paths, x, low, high)
     before = components(paths)
     origin = {id(paths[i]): k for k, group in enumerate(before) for i in group}
+    stops = set(vias) | {low, high}
     reasons = []
     for removed, pieces in options:
         kept = cut(paths, x, low, high, vias, segments, pieces)
+        summary = describe(removed, dbu)
+        stubs = [piece for piece in pieces if piece[0] not in stops or piece[1] not in stops]
+        if stubs:
+            summary += " keeping stub %s" % describe(stubs, dbu)
+        longest = max([end - start for start, end in pieces], default=0)
+        if longest > limit:
+            summary += " with %.3f um still over %.1f um" % (longest / dbu, limit / dbu)
 
         # Join the parts that the cut separates
         groups = components(kept)
         if len(groups) == len(before):
-            return kept, "cut %s, no bridge needed" % describe(removed, dbu)
+            return kept, "cut %s, no bridge needed" % summary
         by_origin = {}
         for group in groups:
             owners = {origin[id(kept[i])] for i in group if id(kept[i]) in origin}
@@ -621,20 +711,26 @@ def lift(block, net, paths, run, tracks, obstacles, limit):
             by_origin.setdefault(owners.pop(), []).append(group)
         sides = [found for found in by_origin.values() if len(found) == 2]
         if len(groups) != len(before) + 1 or len(sides) != 1:
-            reasons.append("cut %s splits the net apart" % describe(removed, dbu))
+            reasons.append((summary, "splits the net apart"))
             continue
         side_a, side_b = [anchors(block, net, kept, group, pieces, x, vias) for group in sides[0]]
         existing = existing_bridge_vias(kept)
         found = find_bridge(block, net, side_a, side_b, tracks, obstacles, x, existing)
         if found is None:
-            reasons.append("cut %s has no free %s track" % (describe(removed, dbu), BRIDGE_LAYER))
+            reasons.append((summary, "has no free %s track" % BRIDGE_LAYER))
             continue
         bx, a, b, extras, span = found
         kept += extras + bridge_paths(block, net, bx, a[0], b[0], span, existing)
         return kept, "cut %s, bridged on %s at x %.3f from y %.3f to %.3f (%s, %s)" % (
-            describe(removed, dbu), BRIDGE_LAYER, bx / dbu, min(a[0], b[0]) / dbu, max(a[0], b[0]) / dbu,
+            summary, BRIDGE_LAYER, bx / dbu, min(a[0], b[0]) / dbu, max(a[0], b[0]) / dbu,
             a[4][0], b[4][0])
-    return None, "; ".join(reasons)
+
+    # Name the first cut of each kind of failure
+    failures = {}
+    for summary, reason in reasons:
+        failures.setdefault(reason, []).append(summary)
+    return None, "; ".join("cut %s%s %s" % (cuts[0], " and %d more" % (len(cuts) - 1) if len(cuts) > 1 else "", reason)
+                           for reason, cuts in failures.items())
 
 
 def cut(paths, x, low, high, vias, segments, pieces):
@@ -665,14 +761,14 @@ def describe(gaps, dbu):
 
 def main():
     parser = argparse.ArgumentParser(description="Lift long M3 runs of clock-tree nets to M5")
-    parser.add_argument("--db", required=True)
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--db")
+    source.add_argument("--def", dest="def_file", help="a routed DEF read with the platform's LEF files")
     parser.add_argument("--output", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    db = odb.dbDatabase.create()
-    odb.read_db(db, args.db)
-    block = db.getChip().getBlock()
+    db, block = load(args)
     tech = db.getTech()
     dbu = block.getDbUnitsPerMicron()
     limit = int(round(LOWER_SEGMENT * dbu))
@@ -721,7 +817,11 @@ def main():
             left += len(runs)
             continue
         original = paths
-        for run in runs:
+        pending = list(runs)
+        tried = set()
+        while pending:
+            run = pending.pop(0)
+            tried.add(run)
             new, reason = lift(block, net, paths, run, tracks, obstacles, limit)
             name = "%s run at x %.3f from y %.3f to %.3f" % (net.getName(), run[0] / dbu, run[1] / dbu, run[2] / dbu)
             if new is None:
@@ -736,6 +836,9 @@ def main():
                         if shape[0] in obstacles.shapes:
                             obstacles.shapes[shape[0]].append((net, shape))
             paths = new
+
+            # A piece still over the limit is a run of its own
+            pending += [found for found in long_runs(paths, limit) if found not in tried and found not in pending]
         if paths is original:
             continue
         after, parts, before = rewire(net, paths, original, tech, rules)
