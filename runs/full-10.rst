@@ -4,8 +4,10 @@ Tenth full run
 ``full-10`` is one ``make signoff`` from a clean checkout of ``ed42714``,
 the first layout of the three RTL mends and of the divider control
 (``phase`` and ``sync_phase``) clocked from the ``clk_core`` tree. Each
-stage runs at 8 threads. It started at 15:30, and this record gives the
-stages that it has reached.
+stage runs at 8 threads. It started at 15:30 and reached its ECO rounds
+that day. A stop cut it short there, and it went on from the rounds'
+saved result at 21:07 the same evening, in a checkout of ``f61146a``
+whose later commits change no input of the stages after the rounds.
 
 .. list-table::
    :header-rows: 1
@@ -140,11 +142,141 @@ of slew at SS, which is 85% of the 320 ps limit that the step works to.
 Sign-off's ``electrical`` check will judge them on the final database.
 The rounds' result is saved as ``5_4_eco_setup.odb`` (20:10).
 
-Not reached yet
----------------
+ECO route and repair
+--------------------
 
-The ECO route, the clock hops and M1 jumpers, the threshold-swap rounds,
-the final stage, the GDS, the sign-off and the project's own checks. The
-run goes on from the rounds' saved result with ``make eco-route eco-fix
-eco-check final gds signoff-checks`` in a checkout at ``/work/full-10``
-of ``4525ff3`` or later, whose ``build`` leads to the run's saved stages.
+The ECO route (``make eco-route``) removed the wires of 120,296 nets and
+routed them again from the guides. Its detailed route went from 25,172
+violations after the first pass to 3,492, 2,304, 58, 12, 12 and 0, in
+1 h 55 min at 8 threads with a peak of 41.1 GB, and left 753,073 um of
+wire. No cell was moved before it.
+
+The clock hops lifted two M3 runs of the tree nets to M5 and left six as
+routed, and the M1 jumpers step replaced three jumpers by M3 bypasses::
+
+   clock_hops: 7 tree nets with M3 runs over 2.0 um
+   clock_hops: clk_core_region_298_out now has 1 wire parts as before, longest M3 run 1.503 um
+   clock_hops: clk_core_region_322_out now has 1 wire parts as before, longest M3 run 0.831 um
+   clock_hops: 6 runs left as routed
+   pin_jumpers: 0 M1 wires over a V0 left as routed
+
+Each of the six runs left has a via from M2 at one end at least, and the
+hop step cuts only whole gaps between the vias on a run, so no cut leaves
+every such via on a piece within 2.0 um. ``check_floorplan`` then fails
+on five tree nets, see below. The step at ``635380b`` can also cut a run
+inside a gap and keep an M3 stub on the end via. Run alone on this
+run's ``5_4_eco_route.odb``, it lifts the runs of
+``clk_core_region_274_out`` and ``clk_core_region_340_out`` too and
+leaves four, of ``clk_core_region_303_out``, ``_320_out`` and
+``_304_out``, whose stacked pads find no M4 track with free neighbours
+within reach. The final database of this run was built with the step as
+it was before that commit.
+
+The threshold-swap rounds found setup at -4.1 ps at SS in the flow's
+mode, at ``u_solver.u_scale.operand_factor[28]``, and swapped three cells
+to SLVT::
+
+   before   setup WNS     -4.1 ps TNS       -4.1 ps, hold WNS     19.3 ps TNS        0.0 ps
+   vt: 3 cells swapped faster for setup, 0 endpoints left below 3 ps
+   repaired setup WNS      4.0 ps TNS        0.0 ps, hold WNS     19.3 ps TNS        0.0 ps
+
+Hold needed no swap in either mode at FF. The check rounds timed
+``5_route.odb`` against the flow's extraction::
+
+   mode   corner  setup WNS  hold WNS  failing endpoints
+   func   SS         4.0 ps   19.3 ps  0
+   func   FF       383.0 ps    4.4 ps  0
+   shift  SS       920.9 ps   19.3 ps  0
+   shift  FF       959.2 ps    4.0 ps  0
+
+The ECO route to the end of the checks took 2 h 20 min, and the final
+stage and the GDS 18 minutes.
+
+Final database
+--------------
+
+``clock_report`` on ``6_final.odb`` with its extraction passes. The two
+dividers sit at 107.4 to 107.5 ps, and every other ``clk_core`` register
+spans 282.7 to 335.4 ps::
+
+   clock      sinks      min      max  limit    skew  limit  earliest and latest sink
+   clk_core   14456    107.4    335.4    350    52.7     80  u_delay_search.term[23]$_DFF_P_/CLK, scan_lockup_1_0/CLK
+   clk_smp      118    327.6    361.1    420    33.5     80  u_ref_capture.data_q[22]$_DFF_P_/CLK, u_coef_out.coef_data[21]$_DFFE_PP_/CLK
+   clk_obs       67    324.4    362.8    420    38.4     80  u_obs_capture.valid_q$_SDFF_PP0_/CLK, u_obs_capture.data_prev_q[29]$_DFF_P_/CLK
+   clk_core root branch: 2 registers at 107.4 to 107.5 ps, out of the skew figure
+
+Over every ``clk_core`` sink, the dividers included, the span is
+228.0 ps, against 235.0 ps in release 1.0, where ``phase`` and
+``sync_phase`` sat on the root branch beside them.
+
+``cross_ratio`` passes with 2,274 pairs timed and a worst skew of
+58.2 ps at SS and 31.0 ps at FF. ``reset_x`` and ``scan_flush`` pass, and
+the eight chains hold 1,853 to 1,854 flops with lockups in chains 0, 1
+and 7. ``cell_counts`` gives 130,571 instances without fill, 14,831
+flops and 2.9% SLVT.
+
+``check_floorplan`` fails on the clock layer rule alone::
+
+   check_floorplan: FAIL clock net clk_core_region_303_out runs 11.9 um on M1 to M3 in pieces over 2.0 um
+   check_floorplan: FAIL clock net clk_core_region_274_out runs 2.4 um on M1 to M3 in pieces over 2.0 um
+   check_floorplan: FAIL clock net clk_core_region_340_out runs 2.3 um on M1 to M3 in pieces over 2.0 um
+   check_floorplan: FAIL clock net clk_core_region_320_out runs 2.1 um on M1 to M3 in pieces over 2.0 um
+   check_floorplan: FAIL clock net clk_core_region_304_out runs 2.1 um on M1 to M3 in pieces over 2.0 um
+   check_floorplan: 228 clock tree nets routed, 8209.9 um on M4 to M7 and 533.3 um on M1 to M3, of which 20.7 um in pieces over 2.0 um
+
+``clk_core_region_303_out`` has M3 runs of 4.1 and 2.7 um and an M2 run
+of 5.1 um, and the other four one M3 run each of 2.1 to 2.4 um. The
+extraction and every timing figure include these wires. Because the
+check stops at this failure, ``make own-checks`` did not run the cell
+count that follows it in the same target, and the figures above come
+from ``scripts/cell_counts.py`` run alone on the same database.
+
+Sign-off
+--------
+
+``make signoff-checks`` ran from 23:46 to 01:26 in the run's checkout,
+brought to ``a37636a`` first. ``a37636a`` changes two assertions of the
+capture control and adds ``test_mode`` to it as an input that only they
+read. Its synthesized netlist has the cells of ``ed42714``'s and differs
+only in 41 source-line attributes, so the layout of ``ed42714`` stands
+for it, and ``equiv`` compares the two. The sign-off command passed and
+recorded ``runs/signoff.csv``::
+
+   SIGNOFF PASS tranent_dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: bench_chain_cycles=32570 bench_period_cycles=30208 synth_cells=1.1592e+05 die_area_um2=53765 core_area_um2=51727 cell_area_um2=17570 wire_length_um=7.5307e+05 power_mw=111.53 period_ns=1.0172 setup_slack_ns=0.003973 hold_slack_ns=0.004032 timed_endpoints=80416 exceptions=19 excepted_endpoints=1188 max_delays_ns=1 multicycles=3 sweep_us=1969.1 die_aspect=1.5856
+
+The main items against release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (``full-9b``)
+     - ``full-10``
+   * - Setup at SS, ``func``
+     - +2.9 ps
+     - +4.0 ps (``u_solver.result[2][6]`` to ``operand_factor[28]``)
+   * - Hold at FF, ``func`` and ``shift``
+     - +0.65 ps
+     - +4.4 ps and +4.0 ps (``ref_data[4]`` to ``u_ref_capture.data_q[4]``)
+   * - Worst slew at SS
+     - under 320 ps
+     - 275.6 ps, at ``u_solver.norm_value_i[27]``
+   * - IR drop, ``VDD`` and ``VSS``
+     - 1.54% and 1.49%
+     - 1.53% and 1.49% at 111.5 mW
+   * - Mutants, all and control
+     - 29 of 30, 15 of 20
+     - 29 of 30, 16 of 20
+   * - Cell area, standard cells
+     - 17,771 um2
+     - 17,570 um2
+
+The two output ports over 272 ps of slew after the ECO rounds are under
+the limit in the final database, where no pin is over 320 ps. The views
+check passed, its 92 figures at most 0.01 ps from the netlist's own
+timing.
+The own checks passed apart from ``check_floorplan``, and the target
+``make signoff-checks`` therefore ended with status 2. ``signoff/pending``
+lists that miss, and the ``clk_core`` skew counted with the two divider
+registers (228.0 ps).

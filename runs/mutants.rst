@@ -43,8 +43,13 @@ same in both commits, so the draw is the same.
      - 29 of 30 (96.7%)
      - 16 of 20 (80%)
      - 9, 99, 101, 102, 105
+   * - sign-off of ``full-10``
+     - ``a37636a``
+     - 29 of 30 (96.7%)
+     - 16 of 20 (80%)
+     - 9, 99, 101, 102, 105
 
-In all three runs the tool proved mutants 3 and 94 equivalent and set
+In all four runs the tool proved mutants 3 and 94 equivalent and set
 aside mutant 5, a clock gate's test enable, by its rule for scan mode.
 
 Survivors of ``mutants-10``

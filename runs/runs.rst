@@ -346,13 +346,15 @@ Records of the runs that decided something are in this folder.
      - 133,217 instances, utilization 54.78%, 5.2% SLVT
      - ``full-9b.rst``, ``release-1.0.rst``
    * - ``full-10``
-     - ``ed42714``; ECO rounds at ``4525ff3``
-     - ECO rounds (``5_4_eco_setup.odb``); the ECO route and later stages
-       not run yet
-     - +20.0 after the setup round (flow, its own changes without wires)
+     - ``ed42714``; ECO rounds at ``4525ff3``, ECO route to GDS at
+       ``f61146a``, sign-off at ``a37636a``
+     - final database and GDS; sign-off with ``--record``: ``SIGNOFF
+       PASS``, 28 checks passed; ``check_floorplan`` fails on five
+       clock-tree nets
+     - +4.0 (flow and sign-off)
      - 0
-     - +8.0 at FF after the rounds (flow)
+     - +4.0 at FF (sign-off)
      - 0
-     - 4,230 after the flow's second route pass, for the ECO's route
-     - 115,921 cells at synthesis
+     - sign-off ``routing`` 0 violations, ``drc`` and ``lvs`` pass
+     - 130,571 instances, utilization 54.33%, 2.9% SLVT
      - ``full-10.rst``
