@@ -654,20 +654,21 @@ arrival at the port registers, and each port register must lie within 5% of
 the period of that mean. SRAM clock pins join the register trees.
 ``clk_ring`` has a small tree in the west with its own scan mux.
 
-The divider registers are held to the insertion limit but are not counted
-in the ``clk_core`` skew. Their clock pins start ``clk_smp`` and
+The divider registers are held to the insertion limit, and the 80 ps
+skew target is met over every other ``clk_core`` register and macro clock
+pin, which are sinks of the tree. Their clock pins start ``clk_smp`` and
 ``clk_obs``, so their timing shows at the divided sinks, which are held
-within 80 ps of ``clk_core`` at every cross-ratio endpoint. In release 1.0
-(run ``full-9b``) they were clocked at 112 ps at SS, about 190 ps ahead of
-the tree's earliest sinks, and the divided sinks followed their clock pins
-by 214 to 268 ps. Clocked from the tree at about 300 ps, the dividers would
-put the divided sinks past 500 ps, against the 420 ps limit. Their data
-inputs come from ``phase``,
-``sync_phase``, ``div_sync_q`` and the core reset on the tree, so each of
-those paths launches about 200 ps after its capture clock, which its few
-gate levels absorb in the 1,017 ps cycle. Every other ``clk_core``
-register and macro clock pin is a sink of the tree and counts in the
-skew.
+within 80 ps of ``clk_core`` at every cross-ratio endpoint. In run
+``full-10`` they are clocked at 107.4 ps at SS, 175 ps ahead of the
+earliest other ``clk_core`` sink (282.7 ps), and the divided sinks follow
+their clock pins by 217 to 255 ps. Counted with the dividers, the
+``clk_core`` skew is 228.0 ps, so the target is missed when the dividers
+count as sinks of the domain. Clocked from the tree at about 300 ps, the
+dividers would put the divided sinks past 500 ps, against the 420 ps
+limit. Their data inputs come from ``phase``, ``sync_phase``,
+``div_sync_q`` and the core reset on the tree, so each of those paths
+launches about 200 ps after its capture clock, which its few gate levels
+absorb in the 1,017 ps cycle.
 
 .. list-table::
    :header-rows: 1
