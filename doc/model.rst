@@ -100,8 +100,9 @@ then half 1) and ``<case>.obs.hex`` 512 words a chain, each word ``{I, Q}``.
    * - 8 to 23
      - coefficients 0 to 15, ``{I, Q}`` in Q12, 0 when withheld
 
-Every chain uses the reset ``LOADING`` of 2^-20, and the chains of a case
-are listed in ascending order, the order of the sweep. Delays are in full-rate
+Every chain but chain 33 of ``pivot`` uses the reset ``LOADING`` of
+2^-20, and that chain uses 0. The chains of a case are listed in ascending
+order, the order of the sweep. Delays are in full-rate
 samples, and a half-1 delay that differs from half 0 by one sample stands
 for a receiver that samples half 1 at the odd phase.
 
@@ -137,6 +138,15 @@ for a receiver that samples half 1 at the odd phase.
      - 30, 31
      - 60 MHz and 30 MHz signals, condition numbers 3.9e6 and 3.3e8
      - none
+   * - ``pivot``
+     - 32, 33, 34
+     - reference at 0.005 of full scale with a gain of 100, where every
+       energy ``e`` is 0 and so is the diagonal of the first order-3 term;
+       reference at 0.03 of full scale with a gain of 16.7 and ``LOADING``
+       0, where every part of the terms of orders 3 to 7 is 0 or -1 and the
+       three orders are equal, so that pivot 8 of the factor is 3 and pivot
+       9 is -17 in Q30; then a regular chain
+     - ``PIVOT_FAIL``, ``PIVOT_FAIL``, none
    * - ``edge``
      - 50, 51
      - half 1 delayed by 16.4, half 0 ahead by 1.3
@@ -175,8 +185,9 @@ match their generators, the root's relative error (about 2^-30 at worst over
 20,000 sampled inputs and every seed interval's ends), the Farrow filter
 against cubic Lagrange interpolation, the search on programmed delays, the
 split-precision product, the saturating accumulator, a unit-gain chain, the
-solver against a double-precision solve of the same normal equations, and
-the fixed-point against the floating-point fit.
+solver against a double-precision solve of the same normal equations, the
+fixed-point against the floating-point fit, and where the chains of case
+``pivot`` fail.
 
 Accuracy
 --------

@@ -104,6 +104,29 @@ def cond():
     return chains
 
 
+def pivot():
+    chains = []
+
+    # Reference so faint that every energy is 0 and the terms of orders 3 to
+    # 7 vanish, so that the diagonal of the first order-3 term is 0
+    rng = np.random.default_rng(1032)
+    signal = stimulus.multicarrier(stimulus.capture_length(), rng, peak=0.005)
+    refs, obs = stimulus.chain_capture(rng, "class_ab", (6.0, 7.0), signal=signal, gain=100.0)
+    chains.append(Chain(32, "reference at 0.005 of full scale, gain 100", refs, obs))
+
+    # Low reference without diagonal loading: every part of the terms of
+    # orders 3 to 7 is 0 or -1, the three orders are equal, and a pivot of
+    # the factor is not positive
+    rng = np.random.default_rng(1033)
+    signal = stimulus.multicarrier(stimulus.capture_length(), rng, peak=0.03)
+    refs, obs = stimulus.chain_capture(rng, "class_ab", (6.0, 7.0), signal=signal, gain=0.5 / 0.03)
+    chains.append(Chain(33, "reference at 0.03 of full scale, gain 16.7, LOADING 0", refs, obs,
+                        loading=0))
+
+    chains.append(regular(34, "class_ab", (6.0, 7.0), "regular chain after the failed ones"))
+    return chains
+
+
 def edge():
     return [
         regular(50, "class_ab", (5.0, 16.4), "half 1 delayed by 16.4, peak at lag 16"),
@@ -117,6 +140,7 @@ CASE_BUILDERS = {
     "silent": silent,
     "clipped": clipped,
     "cond": cond,
+    "pivot": pivot,
     "edge": edge,
 }
 

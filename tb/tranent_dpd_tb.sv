@@ -1532,6 +1532,17 @@ module tranent_dpd_tb;
     end
   endtask
 
+  // Run one case from power-up, then another after a core reset
+  task automatic run_two_cases(input string first, input string second);
+    load_case(0, first);
+    load_case(1, second);
+    power_up();
+    run_case(0);
+    core_reset(60.0, random_below(4));
+    wait_ring(10);
+    run_case(1);
+  endtask
+
   // Check the coefficient port stays idle for a while
   task automatic expect_quiet(input int cycles, input string where);
     repeat (cycles) begin
@@ -2690,20 +2701,15 @@ module tranent_dpd_tb;
         load_case(0, "lags");
         test_lags();
       end
-      "silent": begin
-        load_case(0, "silent");
-        load_case(1, "edge");
-        power_up();
-        run_case(0);
-        core_reset(60.0, random_below(4));
-        wait_ring(10);
-        run_case(1);
-      end
-      "clipped", "cond": begin
-        load_case(0, test_name);
+      "silent": run_two_cases("silent", "edge");
+      "clipped": begin
+        load_case(0, "clipped");
         power_up();
         run_case(0);
       end
+      // Ill-conditioned chains that are solved, then chains whose diagonal
+      // or pivot is not positive and a chain after them
+      "cond": run_two_cases("cond", "pivot");
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!assertions_on) fail("the design's assertions were never switched on");

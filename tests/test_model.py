@@ -338,7 +338,28 @@ def test_condition_number_above_million():
 
 def test_case_flags():
     expected = {"silent": [0x10, 0x10, 0x00], "edge": [0x10, 0x10],
-                "clipped": [0x80, 0x00, 0x80], "cond": [0x00, 0x00]}
+                "clipped": [0x80, 0x00, 0x80], "cond": [0x00, 0x00],
+                "pivot": [0x40, 0x40, 0x00]}
     for name, flags in expected.items():
         _, summary = make_cases.case_files(name, make_cases.CASE_BUILDERS[name]())
         assert [result["flags"] for _, result in summary] == flags
+
+
+def test_pivot_case_fails_where_described():
+    faint, unloaded, regular = make_cases.pivot()
+    result = dpd_model.run_chain(*faint.refs, *faint.obs, faint.loading)
+    assert result["solver"]["fail_at"] == ("diagonal", 4)
+    assert result["entries"][(4, 4)][0] == 0
+    result = dpd_model.run_chain(*unloaded.refs, *unloaded.obs, unloaded.loading)
+    assert unloaded.loading == 0
+    for terms in result["terms"]:
+        assert np.all((terms[1] == 0) | (terms[1] == -1))
+        assert np.array_equal(terms[1], terms[2]) and np.array_equal(terms[1], terms[3])
+    assert result["solver"]["fail_at"] == ("pivot", 9)
+    assert result["solver"]["pivots"][8:] == [3, -17]
+
+    # The same capture with the reset loading is solved
+    result = dpd_model.run_chain(*unloaded.refs, *unloaded.obs)
+    assert result["flags"] & dpd_model.PIVOT_FAIL == 0
+    result = dpd_model.run_chain(*regular.refs, *regular.obs, regular.loading)
+    assert result["flags"] == 0
