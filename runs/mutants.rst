@@ -55,8 +55,8 @@ aside mutant 5, a clock gate's test enable, by its rule for scan mode.
 A fault in the abort status
 ---------------------------
 
-This one-line fault in the status register of ``dpd_solver`` passed every
-bench run of ``c0b4b16``, and no drawn mutant is the same::
+This one-line fault in the status register of ``dpd_solver`` is not one of
+the drawn mutants::
 
    old: end else if (phase == PHASE_COEF_WRITE && write_index == 4'd15) begin
    new: end else if (!(phase == PHASE_COEF_WRITE && write_index == 4'd15)) begin
@@ -67,21 +67,21 @@ sent chain still reports the right ``STATUS`` bits and ``RESIDUAL``, because
 nothing that they are loaded from changes in that last cycle and the
 sequencer takes them once, as the solve ends. A chain whose solve aborts
 reports no ``PIVOT_FAIL``, and in place of 0 the residual left from the
-last solve that summed one. No case of the bench had such a chain: every withheld chain failed
-its delay search, which the sequencer reports without the solver.
+last solve that summed one. Only such a chain shows the fault: a chain
+whose delay search fails does not, because the sequencer reports that
+failure without the solver.
 
-Case ``pivot`` adds two chains whose solve aborts with ``PIVOT_FAIL``,
+Case ``pivot`` holds two chains whose solve aborts with ``PIVOT_FAIL``,
 chain 32 at a diagonal and chain 33 at pivot 9 of the factor, and a regular
-chain after them (the model's case table gives their stimulus).
+chain after them (Tranent-DPD reference model, Test cases).
 ``test=cond`` runs it after the ``cond`` case and a core reset, and checks
 ``STATUS``, ``RESIDUAL`` and the absent stream of each chain as for every
 withheld chain. ``test=silent`` runs its two cases through the same task.
 The bench of the working tree on top of ``c0b4b16``, built by
 ``scripts/bench_random.py``, passed ``test=cond`` and ``test=silent`` from
 register seeds 1 to 3 (run ``bench-pivot``), ``test=cond`` in 6 to 7 s a
-run against 2 s before. With the fault written into a copy of
-``dpd_solver`` (run ``fault-1863``), all three ``test=cond`` runs failed
-with::
+run. With the fault written into a copy of ``dpd_solver`` (run
+``fault-1863``), all three ``test=cond`` runs failed with::
 
    BENCH FAIL cond: chain 32 was not withheld
 
@@ -93,13 +93,13 @@ chains shows the fault.
 lock,design,bench,mutants,coverage -j 8`` on the same working tree (run
 ``mutants-11``) passed 17 of 17 bench items in 25.5 s of simulation and
 caught 29 of 30 and 16 of 20 mutants, with the survivors of ``mutants-10``.
-Coverage rose to 99.2% of lines (1,997 of 2,014) and 97.8% of branches (772
-of 789).
+Coverage reached 99.2% of lines (1,997 of 2,014) and 97.8% of branches
+(772 of 789), against 98.5% and 96.6% in ``mutants-10``.
 
-``SATURATION`` is the solver's other abort, and the bench still has no
-chain that saturates an accumulator, because none can: no entry exceeds
-about 2^38.57 (the model's notes, Behaviour the plan leaves open). A fault
-that acts only once an accumulator saturates therefore shows at no output.
+``SATURATION`` is the solver's other abort, and the bench has no chain that
+saturates an accumulator, because none can: no entry exceeds about 2^38.57
+(Tranent-DPD reference model, Behaviour the plan leaves open). A fault that
+acts only once an accumulator saturates therefore shows at no output.
 
 Survivors of ``mutants-10``
 ---------------------------
